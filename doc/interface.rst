@@ -1,0 +1,410 @@
+=====================================
+batanghari-tau: interface specification
+=====================================
+
+This document gives what is seen at the ports and registers of both
+hardened levels, fully enough to verify the block from. Formats of the
+candidate and tau words, and the function behind them, are in the
+design specification.
+
+Top-level ports
+===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - 
+     - west
+     - core clock, 941 ps
+   * - ``axi_clk``
+     - in
+     - 1
+     - 
+     - west
+     - AXI4-Lite clock, 1882 ps, divided from ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - core reset, synchronous, active low
+   * - ``s_axi_aresetn``
+     - in
+     - 1
+     - ``axi_clk``
+     - west
+     - AXI reset, synchronous, active low
+   * - ``rgnR_valid``
+     - in
+     - 1
+     - ``clk``
+     - south, under region R
+     - a word is present (R = 0 to 7)
+   * - ``rgnR_last``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - the word ends the region-event
+   * - ``rgnR_data``
+     - in
+     - 64
+     - ``clk``
+     - south
+     - one candidate
+   * - ``tau_valid``
+     - out
+     - 1
+     - ``clk``
+     - north, middle
+     - a tau word is present
+   * - ``tau_last``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - the 12th word of the event
+   * - ``tau_data``
+     - out
+     - 64
+     - ``clk``
+     - north
+     - one tau
+   * - ``s_axi_*``
+     - 
+     - 
+     - ``axi_clk``
+     - west
+     - AXI4-Lite slave: ``awvalid``, ``awready``, ``awaddr[11:0]``,
+       ``wvalid``, ``wready``, ``wdata[31:0]``, ``wstrb[3:0]``,
+       ``bvalid``, ``bready``, ``bresp[1:0]``, ``arvalid``,
+       ``arready``, ``araddr[11:0]``, ``rvalid``, ``rready``,
+       ``rdata[31:0]``, ``rresp[1:0]``
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - west
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - ``clk``
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - ``clk``
+     - west
+     - scan chain outputs; 0 in the RTL, driven once chains are stitched
+
+Region streams
+--------------
+
+A stream has no back-pressure: the block takes a word in every cycle in
+which ``rgnR_valid`` is high. A region-event is the words up to and
+including the one with ``rgnR_last``. Gaps of any length may lie inside
+and between region-events. The k-th region-event of every region since
+the end of ``rst_n`` belongs to the same event. To sustain one event
+every 24 cycles, each region may send on average at most 24 words an
+event.
+
+Tau output
+----------
+
+Each event gives exactly 12 words in 12 consecutive cycles, with
+``tau_valid`` high and ``tau_last`` on the 12th. Events leave in the
+order in which they arrived. The output has no back-pressure.
+
+Tile ports
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - south, middle
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - south, middle
+     - reset, synchronous, active low
+   * - ``cand_start``
+     - in
+     - 1
+     - south
+     - first cycle of an event's 24-cycle input frame
+   * - ``cand_own``
+     - in
+     - 38
+     - south
+     - own-region candidate of this frame cycle
+   * - ``cand_west``
+     - in
+     - 38
+     - south
+     - west neighbour's border candidate
+   * - ``cand_east``
+     - in
+     - 38
+     - south
+     - east neighbour's border candidate
+   * - ``tau_valid``
+     - out
+     - 1
+     - north
+     - a tau word is present
+   * - ``tau_last``
+     - out
+     - 1
+     - north
+     - the 4th word of the event
+   * - ``tau_data``
+     - out
+     - 51
+     - north
+     - one tau
+   * - ``cfg_valid``
+     - in
+     - 1
+     - north
+     - write one configuration register
+   * - ``cfg_addr``
+     - in
+     - 6
+     - north
+     - register index
+   * - ``cfg_data``
+     - in
+     - 16
+     - north
+     - register value
+   * - ``scan_en``
+     - in
+     - 1
+     - west
+     - scan shift enable
+   * - ``scan_in``
+     - in
+     - 16
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - east
+     - scan chain outputs
+
+Every functional tile port is driven by a flip-flop and captured by a
+flip-flop next to its pin. ``cand_start`` is high in one cycle, and the
+frame holds it and the next 23 cycles; it rises again 24 cycles or more
+later. Candidates outside a frame are ignored. The tile sends the
+event's four tau words in consecutive cycles a fixed number of cycles
+after ``cand_start``. ``cfg_valid`` may be high only while no event is
+in the tile; a configuration write in flight gives undefined taus.
+
+Tile configuration registers
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Name
+     - Width
+     - Default
+     - Unit
+   * - 0
+     - ``seed_min_pt``
+     - 14
+     - 20
+     - 0.25 GeV
+   * - 1
+     - ``strip_deta``
+     - 8
+     - 12
+     - π/720
+   * - 2
+     - ``strip_dphi``
+     - 8
+     - 46
+     - π/720
+   * - 3
+     - ``signal_cone2``
+     - 16
+     - 529
+     - (π/720)²
+   * - 4
+     - ``iso_cone2``
+     - 16
+     - 4761
+     - (π/720)²
+   * - 5
+     - ``mass_strip_lo``
+     - 16
+     - 74
+     - mass unit
+   * - 6
+     - ``mass_strip_hi``
+     - 16
+     - 2458
+     - mass unit
+   * - 7
+     - ``mass_three_lo``
+     - 16
+     - 655
+     - mass unit
+   * - 8
+     - ``mass_three_hi``
+     - 16
+     - 3277
+     - mass unit
+   * - 16 + 8·mode + bin
+     - ``cal[mode][bin]``
+     - 10
+     - 256
+     - 1/256
+
+A write to an index not listed changes nothing. Bits of ``cfg_data``
+above a register's width are ignored.
+
+AXI4-Lite register map
+======================
+
+Addresses are byte addresses; every register is 32 bits wide and word
+aligned. Bits not listed read 0 and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x54415531
+     - block identifier
+   * - 0x004
+     - ``CONTROL``
+     - WO
+     - 0
+     - bit 0 ``APPLY``: writing 1 starts an apply; reads 0
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0
+     - bit 0 ``APPLY_BUSY``
+   * - 0x00C
+     - ``BORDER_WINDOW``
+     - RW
+     - 20
+     - bits 7:0, border window in φ steps, used by the feeders
+   * - 0x100 + 4·i
+     - tile register ``i``
+     - RW
+     - as above
+     - the tile configuration register of index ``i``
+   * - 0x200 + 4·R
+     - ``CUT_EVENTS[R]``
+     - RO
+     - 0
+     - bits 15:0, events of region R cut for a full SRAM, saturating
+   * - 0x220 + 4·R
+     - ``CUT_CANDIDATES[R]``
+     - RO
+     - 0
+     - bits 15:0, candidates of region R dropped past the 32nd,
+       saturating
+
+Reads of unmapped addresses return 0 and writes to them are ignored,
+both with response OKAY. ``WSTRB`` selects the bytes written. Every
+response is OKAY except the case given under resets.
+
+``BORDER_WINDOW`` and the tile registers take effect at the next apply.
+Until the first apply after a core reset, the feeders and tiles use the
+reset values.
+
+Transfers
+---------
+
+The slave handles one transfer at a time. A write needs both the
+address and the data; the slave takes them together and raises
+``AWREADY`` and ``WREADY`` in the same cycle. A write and a read that
+are both presented in the same cycle are served write first, so the read
+returns the new value. A write that reaches the register file during an
+apply is held (``AWREADY`` and ``WREADY`` stay low) until the apply ends;
+reads are served during an apply. A write of ``APPLY`` during an apply is
+held the same way and starts a second apply when the first ends.
+
+Resets
+======
+
+``rst_n`` resets the core domain: the register file returns to its reset
+values, every tile copy and feeder copy returns to the defaults, the
+ingress units, count tables, scheduler, tiles and merge are emptied, and
+the status counters are cleared. SRAM contents are not cleared; no
+stale word reaches a tile, since reads follow the count tables. While
+``rst_n`` is low, region words are dropped, ``tau_valid`` is low, and the
+AXI slave holds ``AWREADY`` and ``ARREADY`` low. A transfer that has
+already been taken when ``rst_n`` falls completes with response SLVERR
+(read data 0) and changes no register.
+
+While ``rst_n`` is low, each ingress still follows its stream's framing:
+a word without ``last`` marks the stream as mid-event, a word with
+``last`` or a cycle without a word marks it as between events. After
+``rst_n`` rises, an ingress whose stream is mid-event drops words up to
+and including the next ``last``. The regionizer must restart all eight
+streams at one crossing after ``rst_n``, since the streams carry no
+event number.
+
+``s_axi_aresetn`` alone clears the AXI handshake state (``BVALID`` and
+``RVALID`` low, any transfer in progress abandoned) and keeps every
+register. A write that the register file has already taken completes
+inside the core domain.
+
+Both resets together act as each alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Reason
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - the reset pipeline to the tiles and the tiles' own pipelines
+   * - ``s_axi_aresetn``
+     - 4 ``axi_clk`` cycles
+     - the AXI handshake registers and the request hand-off to ``clk``
+
+The first transfer may start in the first ``axi_clk`` cycle after
+either reset ends.
+
+Clocks
+======
+
+``axi_clk`` is divided from ``clk`` outside the block; its rising edges
+coincide with every second rising edge of ``clk``. The AXI slave runs on
+``axi_clk`` and the register file on ``clk``; crossings between them are
+single-cycle timed paths, with no synchronizers.

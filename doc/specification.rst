@@ -1,0 +1,438 @@
+=======================================
+batanghari-tau: design specification
+=======================================
+
+batanghari-tau is the hadronic tau decay-mode classifier of a Level-1
+trigger correlator ASIC. It takes eight region streams from the
+regionizer, buffers each region in its own SRAM, hands each of eight
+identical classifier tiles one region-event together with the border
+candidates of its two φ neighbours, and merges the tiles' taus into the
+event's 12 highest-pT taus for the global trigger. It is built in ASAP7
+for a core clock of 1.0625 GHz (941 ps) and accepts one event every 24
+cycles.
+
+Ports, registers, protocols and resets are given in the interface
+specification (doc/interface.rst). This document defines the function
+bit for bit, the pipeline, and the sizes. The reference model in
+``model/`` implements exactly this text.
+
+Levels
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Hardened
+   * - tile
+     - ``tau_tile``
+     - 8, one row, regions 0 to 7 from west to east
+     - yes, one layout placed eight times
+   * - top
+     - ``batanghari_tau``
+     - 1
+     - yes, holds the 8 tiles and 8 SRAMs
+
+The tiles are identical and take no parameter override. Everything that
+depends on the region number (φ offset, neighbours) is done at the top.
+
+Number formats
+==============
+
+Candidate word
+--------------
+
+A candidate is 64 bits on the region streams and 38 bits at the tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 13:0
+     - ``pt``
+     - unsigned, 0.25 GeV a step; 0 marks an empty candidate
+   * - 23:14
+     - ``eta``
+     - signed two's complement, region-local, π/720 a step
+   * - 33:24
+     - ``phi``
+     - signed two's complement, region-local, π/720 a step
+   * - 36:34
+     - ``type``
+     - 1 charged hadron, 2 electron, 3 muon, 4 photon, 5 neutral
+       hadron; 0, 6 and 7 are taken as neutral hadrons
+   * - 37
+     - ``charge``
+     - 0 positive, 1 negative (read for charged hadrons only)
+   * - 63:38
+     - 
+     - ignored
+
+A region spans 180 φ steps. A candidate of the region itself normally
+has φ from -90 to 89, but every value is accepted.
+
+Tau word
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits (tile)
+     - Bits (top)
+     - Field
+     - Meaning
+   * - 13:0
+     - 13:0
+     - ``pt``
+     - calibrated pT, 0.25 GeV a step, saturated
+   * - 23:14
+     - 23:14
+     - ``eta``
+     - the seed's η
+   * - 33:24
+     - 34:24
+     - ``phi``
+     - tile: the seed's region-local φ, signed 10 bits; top: global φ,
+       unsigned, 0 to 1439
+   * - 35:34
+     - 36:35
+     - ``mode``
+     - 0 one-prong, 1 one-prong plus strip, 2 three-prong
+   * - 36
+     - 37
+     - ``charge``
+     - 0 positive, 1 negative
+   * - 50:37
+     - 51:38
+     - ``iso``
+     - isolation sum, 0.25 GeV a step, saturated
+   * - 
+     - 63:52
+     - 
+     - zero
+
+An empty tau is all zeros. A tau whose calibrated pT is 0 is never sent.
+
+The top converts φ as ``phi_global = (phi + 180*r + 90) mod 1440`` for
+tile ``r``, with ``phi`` sign-extended; empty taus stay all zeros.
+
+Arithmetic
+----------
+
+Every width below is exact. "sat N" clamps an unsigned value to
+``2**N - 1``; a right shift truncates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+     - Width
+   * - angular distance
+     - ``d = min(|a - b|, 127)`` with ``a - b`` taken in 11-bit two's
+       complement
+     - 7 bits
+   * - distance squared ``dr2``
+     - ``d_eta**2 + d_phi**2``
+     - 15 bits, at most 32258
+   * - pT product ``pp``
+     - ``sat16((pt_a * pt_b) >> 6)``
+     - 16 bits
+   * - mass term ``m(a, b)``
+     - ``sat16((pp * dr2) >> 4)``
+     - 16 bits
+   * - three-prong mass
+     - ``sat16(m(s,a) + m(s,b) + m(a,b))``
+     - 16 bits
+   * - visible pT, strip pT
+     - sum of the members' ``pt``, sat14
+     - 14 bits
+   * - isolation
+     - sum of ``pt``, sat14
+     - 14 bits
+   * - calibration
+     - ``sat14((vis_pt * factor + 128) >> 8)``, rounding half up
+     - 14 bits
+
+The mass term is the small-angle invariant mass squared
+``pT1·pT2·(Δη²+Δφ²)``. One unit is 2**10 times the product of the input
+units, about 1.22e-3 GeV²; the largest value, 65535, is about 80 GeV².
+The angular clamp at 127 steps (0.55 rad) lies beyond every cone that
+the registers can describe usefully, so it changes no accepted tau.
+
+A cone test is ``dr2 <= cone2`` and a window test
+``lo <= mass <= hi``, both inclusive.
+
+Tile function
+=============
+
+The tile receives one region-event on three lanes: its own region
+(``own``), the west neighbour's border candidates (``west``) and the
+east neighbour's (``east``). Each lane carries at most one candidate a
+cycle during the event's 24-cycle input frame. All coordinates at the
+tile are in its own region's frame.
+
+Input store
+-----------
+
+The store has 24 slots. In each cycle the lanes are taken in the order
+own, west, east; an empty candidate (``pt`` = 0) is ignored. Charged
+hadrons fill slots from 0 upward and other candidates from 23 downward.
+When the store is full, an arriving charged hadron replaces the most
+recently stored other candidate (the one in the lowest "other" slot),
+and an arriving other candidate is dropped; a charged hadron that finds
+24 charged hadrons is dropped. Each slot keeps its candidate and the lane
+it came on. Every candidate that reaches a slot has an arrival number,
+its position in lane order over the whole frame; a replacing hadron
+takes its own arrival number.
+
+Order
+-----
+
+Candidates are ordered by the 34-bit key ``{pt, eta ^ 0x200, phi ^ 0x200}``
+(pT, then η, then φ, larger first), and at equal key by arrival number
+(earlier first). This order is the same in both tiles that see a
+candidate, because both hold it in frames that differ by 180 φ steps
+and compare it only with candidates that they both see alike.
+
+Seeds
+-----
+
+The seed list holds the charged hadrons of the store, from every lane,
+in order, and at most the first 12 of them. ``n`` is its length. A seed
+whose ``pt`` is below ``seed_min_pt`` still takes its place in the list
+but forms no hypothesis and claims nothing.
+
+Border hadrons are seeds too, so that both tiles that see a hadron claim
+it in the same order. A tau is sent only if its seed came on the own
+lane, so a tau is found once, by the tile of its seed's region. A border
+candidate can still be a constituent or an isolation input in two tiles.
+
+Strips
+------
+
+Electrons and photons (``e/γ``) form up to ``NUM_STRIPS`` strips. Let U
+be all e/γ in the store. For ``k`` from 0 to ``NUM_STRIPS - 1``: if U is
+empty, strip ``k`` is absent; otherwise its seed is the first e/γ of U
+in order, its members are every e/γ ``j`` of U with
+``|eta_j - eta_seed| <= strip_deta`` and ``|phi_j - phi_seed| <= strip_dphi``
+(differences as 11-bit two's complement, unclamped), the seed among
+them, and the members leave U. A strip's ``eta`` and ``phi`` are its
+seed's, its ``pt`` the sat14 sum of its members' ``pt``, its mask the
+set of member slots.
+
+Hypotheses
+----------
+
+For the seed ``s`` at list position ``p``, with ``pt_s >= seed_min_pt``,
+the hypotheses are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Mode
+     - Constituents
+     - Valid when
+   * - 0
+     - 0, one-prong
+     - ``s``
+     - always
+   * - 1 to ``NUM_STRIPS``
+     - 1, one-prong plus strip ``k = index - 1``
+     - ``s`` and the members of strip ``k``
+     - strip ``k`` is present, ``dr2(s, strip) <= signal_cone2`` and
+       ``mass_strip_lo <= m(s, strip) <= mass_strip_hi``
+   * - ``NUM_STRIPS + 1`` to ``NUM_STRIPS + 6``
+     - 2, three-prong
+     - ``s`` and the seeds at positions ``p+i`` and ``p+j``, for
+       ``(i, j)`` = (1,2), (1,3), (1,4), (2,3), (2,4), (3,4) in that
+       order
+     - both positions are below ``n``, ``dr2(s, a) <= signal_cone2``,
+       ``dr2(s, b) <= signal_cone2``, the three charges sum to +1 or -1,
+       and ``mass_three_lo <= m3 <= mass_three_hi``
+
+A hypothesis's visible pT is the sat14 sum of its constituents' ``pt``
+(a strip counts with its strip pT). There are at most 15 hypotheses.
+
+Ranking and claim arbitration
+-----------------------------
+
+The valid hypotheses of a seed are ranked by visible pT, larger first,
+and at equal visible pT by lower index. The claimed mask covers the 24
+slots and is cleared at the start of each event. Seeds are taken in list
+order. For each, the first ranked hypothesis whose constituent slots
+miss the claimed mask is accepted, and its slots are added to the mask
+before the next seed. A seed already claimed yields nothing, since every
+hypothesis contains it.
+
+The tile's accepted taus are those whose seed came on the own lane.
+
+Tau properties
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - ``eta``, ``phi``
+     - the seed's
+   * - ``mode``
+     - the accepted hypothesis's
+   * - ``charge``
+     - the seed's for modes 0 and 1; for mode 2, 1 when the three
+       charges sum to -1
+   * - ``iso``
+     - sat14 sum of ``pt`` over every stored candidate with
+       ``dr2(s, j) <= iso_cone2`` that is not a constituent
+   * - ``pt``
+     - ``sat14((vis_pt * cal[mode][bin] + 128) >> 8)`` with
+       ``bin = min(vis_pt >> 6, 7)`` and ``cal`` a 10-bit factor
+       (256 is 1.0)
+
+Output list
+-----------
+
+Accepted taus enter a four-entry list in seed order, sorted by
+calibrated pT, larger first; a new tau goes after entries of equal pT,
+and the fifth is dropped. A tau whose calibrated pT is 0 does not enter.
+The tile sends the four entries in list order, one a cycle, empty taus
+in place of missing ones.
+
+Top function
+============
+
+Ingress and SRAM
+----------------
+
+Each region stream delivers one candidate a word. A region-event ends
+with the word that has ``last`` set; words with ``pt`` = 0 are not
+stored but count for framing, so an empty region-event is a single
+word with ``pt`` = 0 and ``last``.
+
+Region ``r``'s k-th region-event since reset is event ``k``, stored in
+slot ``k mod 16`` of its SRAM (``tau_sram_256x128``, 256 words of 128
+bits, slot ``q`` in words ``16q`` to ``16q+15``). A word holds two
+candidates, the first in bits 63:0. Charged hadrons fill the slot's words
+from 0 upward and other candidates from 15 downward, each in arrival
+order, two to a word. At ``last``, any half-filled charged word and
+half-filled other word are merged into one shared word, placed after the
+charged words: its low half is the odd charged hadron (or empty) and its
+high half the odd other candidate (or empty). A region-event of n stored
+candidates so takes ``ceil(n/2)`` words. Candidates beyond the 32nd
+stored one are dropped and counted in ``CUT_CANDIDATES``.
+
+If slot ``k mod 16`` still holds an event that has not been read, event
+``k`` is cut: its words are dropped, ``CUT_EVENTS`` counts it, and it
+takes its turn later as an empty region-event, so the regions stay
+aligned. A slot remembers one cut event; a region that runs 32 events
+ahead of the slowest loses alignment until the next core reset.
+
+Read phase and lanes
+--------------------
+
+The scheduler starts event ``n`` once every region holds it complete,
+the previous read phase has ended, and no configuration apply is in
+progress. A read phase lasts 24 cycles in which each SRAM is read at
+most 12 times, one word every second cycle, in this order: the charged
+words, the shared word, then the other words from the slot's word 15
+downward. Read slots beyond the event's words give empty candidates.
+Each region so hands out a sequence of 24 candidates (``own`` lane
+order), the low half of each word first, empty candidates included.
+
+The lanes follow this sequence cycle by cycle. In cycle ``c`` of the
+frame, tile ``r`` receives:
+
+* ``own``: region ``r``'s candidate ``c``;
+* ``west``: region ``r-1``'s candidate ``c`` if its ``phi >= 90 - border``,
+  with ``phi`` replaced by ``phi - 180``, else empty;
+* ``east``: region ``r+1``'s candidate ``c`` if its ``phi < border - 90``,
+  with ``phi`` replaced by ``phi + 180``, else empty;
+
+where region numbers wrap (regions 0 and 7 are neighbours), ``border`` is
+the ``BORDER_WINDOW`` register, and the shifted φ is cut to 10 bits.
+
+Merge
+-----
+
+Each tile sends its four taus in list order. A tree of seven streaming
+two-way merge nodes (level 1 on tile pairs 0-1, 2-3, 4-5, 6-7, level 2
+on the two halves, and the root) orders the 32 taus by calibrated pT,
+larger first, and at equal pT by tile number, then by the tile's list
+order. The first 12 leave on ``tau_data``, one a cycle, with ``tau_last``
+on the 12th; empty taus fill the places of missing ones.
+
+Configuration
+-------------
+
+Writes change only the register file. A write of 1 to ``CONTROL.APPLY``
+starts an apply: the scheduler starts no new event, waits until the
+feeders, tiles and merge are empty, copies the whole configuration to
+the feeders and tiles over the configuration bus, and resumes. Every
+event whose read phase starts after the apply ends uses the new values,
+and every earlier one the old. Events wait in the SRAMs meanwhile.
+
+Pipeline
+========
+
+Tile
+----
+
+Cycle 0 is the first cycle of the input frame at the tile's ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles
+     - Unit
+   * - 0 to 25
+     - port registers, input store, order matrix (one bank per event in
+       flight)
+   * - 26 to 33
+     - seed list, strip builder, one strip a cycle
+   * - 28 to 45
+     - pair terms for the seed list, then seed-strip masses and
+       hypotheses, one seed a cycle
+   * - one cycle a seed
+     - ranking, then the claim arbiter
+   * - to 55
+     - isolation, calibration, output list
+   * - 56 to 59
+     - four taus out
+
+The tile's latency is fixed. Its measured value is given in the table of
+results below.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Limit
+     - Planned
+   * - event's last region word at the port to the tile's first candidate
+     - 10
+     - 8
+   * - tile, first candidate in to its first tau out
+     - 57
+     - 53
+   * - merge, tiles' first tau out to the first output word
+     - 6
+     - 5
+   * - 12 output words
+     - 11
+     - 11
+   * - block, last region word in to last tau out
+     - 84
+     - 77
+
+The block accepts one event every 24 cycles: the read phase, the strip
+builder, the pairing engine and the merge each take at most 24 cycles an
+event.

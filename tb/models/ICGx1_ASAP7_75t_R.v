@@ -1,0 +1,14 @@
+// simulation model of the kit's integrated clock gate
+module ICGx1_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input  ENA, SE, CLK;
+
+  reg enable_latch;
+
+  always_latch begin
+    if (!CLK)
+      enable_latch = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+endmodule
