@@ -436,3 +436,100 @@ Top
 The block accepts one event every 24 cycles: the read phase, the strip
 builder, the pairing engine and the merge each take at most 24 cycles an
 event.
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period (``func``)
+     - Period (``shift``)
+     - Domain
+   * - ``clk``
+     - ``clk``, west
+     - 941 ps
+     - 4.0 ns
+     - everything but the AXI4-Lite interface
+   * - ``axi_clk``
+     - ``axi_clk``, west
+     - 1882 ps
+     - 4.0 ns
+     - the AXI4-Lite slave only
+
+``axi_clk`` is divided from ``clk`` outside the block, with rising edges
+on every second rising edge of ``clk``. The constraints time the two as
+synchronous, so a crossing between them is a single-cycle timed path and
+needs no synchronizer. Tiles use ``clk`` only.
+
+The modes are ``func`` (``scan_en`` = 0 by case analysis) and ``shift``
+(``scan_en`` = 1, both clocks at 4.0 ns). The flow's repair steps use a
+third constraint set that leaves ``scan_en`` free, so that paths through
+scan inputs and clock gates are timed and hold-repaired in both
+settings.
+
+Resets are synchronous and active low, one a domain: ``rst_n`` for
+``clk`` and ``s_axi_aresetn`` for ``axi_clk``. ``rst_n`` is registered at
+the west edge and pipelined to each tile's ``rst_n`` port, which registers
+it again. Every clock gate is open while its domain's reset is asserted,
+so the reset reaches gated registers.
+
+Floorplan
+=========
+
+The block is a strip between the regionizer (south edge) and the global
+trigger (north edge), with clock, resets, AXI4-Lite and scan on the west
+edge. West to east it holds a west column (clock and reset entry, the
+register block, scan ports) and eight region columns. Each column holds
+its SRAM lying flat along the south core edge, rotated so that its M4
+pins face north, the ingress and feeder logic in a band just north of
+the SRAM, and the tile above the band. The merge tree, the configuration
+bus and the tau outputs are in a north band. Channels between tiles are
+at most 12 um wide and carry the border lanes, scan hand-offs and the
+top's supplies.
+
+First sizes, to be replaced by the synthesized areas: a tile of about
+4,400 um² of cells at 58% starting utilization needs 7,600 um², about
+80 by 95 um; eight tiles with 10 um channels and a 20 um west column make
+the die about 735 by 135 um, an aspect ratio of 5.4.
+
+Tiles route signals and supplies on M1 to M6. The top routes signals on
+M1 to M7; M8 and M9 carry only supplies. The top's grid has M1/M2 rails
+and M5/M6 straps in its own logic areas, M6 straps over each SRAM joined
+to the SRAM's M4 stripes by stacked vias, and M7 to M9 over everything,
+joining each tile's M6 grid. The 3% static IR limit is shared: 1% inside
+a tile and 2% at the top.
+
+Clock distribution
+==================
+
+``clk`` runs unloaded from the west pin to the middle of the strip, and a
+balanced binary tree (middle, quarter points, column taps), equal in
+wire length and buffers to every column, reaches each tile's ``clk`` pin
+and each column's top logic, allowing for the tile's insertion delay.
+A trunk fed from one end would place the region-input registers of
+regions 0 and 7 about 170 ps either side of their mean arrival, against
+a window of 5% of the period (47 ps). SRAM clock pins hang on the
+register tree. ``axi_clk`` has a small tree in the west column.
+
+Scan
+====
+
+Every flip-flop is a scan flip-flop, and clock gates take ``scan_en`` as
+their test enable. Each level has 16 chains, stitched by location. Top
+chain ``k`` runs through the top's own segment and then through chain
+``k`` of tiles 0 to 7 in order, with a lockup latch at each tile hand-off.
+``scan_en`` is a buffered net, never a scan flip-flop's output.
+
+Partition budgets
+=================
+
+Each level is closed alone and then flat. Every functional tile port is
+one wire between a flip-flop in the top and a flip-flop next to the tile
+pin, so each side has half the period, less the skew between the tile's
+tree and the top's. The tile keeps 20 ps of setup margin and 10 ps of
+hold margin for flat timing, and its timing views are written one corner
+a session from constraints without ``set_driving_cell``. Hold at the
+tile boundary is repaired at the top, with the tile's fast-corner views.

@@ -1,0 +1,142 @@
+=============================
+batanghari-tau: design review
+=============================
+
+The plan was reviewed against the requirements by readers who had no
+part in it. Each finding below is a failing case worked through the plan,
+the change that the specification now carries, and the test or run that
+covers it. Tests are named as bench runs (``tile:NAME`` in
+``tb/tau_tile_tb.sv``, ``top:NAME`` in ``tb/batanghari_tau_tb.sv``); runs
+are recorded under ``runs/``. A later review of the plan added B1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 24-candidate region-event of 11 charged hadrons and 13 photons
+       leaves a half-full charged word and a half-full other word: 13
+       words against 12 reads, so a photon never reaches the tile, and
+       the write side falls a word behind every event.
+     - high
+     - The odd charged hadron and the odd other candidate share one
+       word at ``last`` (``ceil(n/2)`` words an event); writes take any
+       cycle outside a read phase; a write queue of derived depth; the
+       scheduler delays a read phase while a queue is above half full.
+     - ``top:sram_split`` (every odd/odd split of 24 back to back, a
+       burst of two-candidate events, 23-candidate events back to back)
+   * - R2
+     - 4 charged hadrons and 10 other candidates: a read of words 0 to
+       11 returns words of the event stored 16 events earlier and misses
+       words 12 to 15.
+     - medium
+     - Read addresses come from the count table (charged words, shared
+       word, other words); read slots beyond the event give empty
+       candidates.
+     - ``top:stale`` (growing and shrinking events into reused slots)
+   * - R3
+     - A 40 GeV isolated hadron near the 3/4 border is seeded by tile 3
+       on its own lane and by tile 4 on its west lane, and the merge
+       sends it twice.
+     - high
+     - Each store entry keeps its lane, and only taus with an own-lane
+       seed are sent (see also B1).
+     - ``tile:border``, ``top:border`` (a border hadron alone gives
+       exactly one tau, also at the 0/7 border)
+   * - R4
+     - A region 16 events ahead cuts an event and then pairs its later
+       events with the others' earlier ones; ``rst_n`` in mid-traffic
+       leaves the streams five crossings apart.
+     - medium
+     - A cut event takes its turn as an empty region-event; after
+       ``rst_n`` an ingress in mid-event drops words up to that event's
+       ``last``; the regionizer restarts all streams at one crossing.
+     - ``top:overflow``, ``top:resets``
+   * - R5
+     - After a write and a core reset with no traffic, tile copies
+       behind clock gates keep the written value while the register
+       file reads the default.
+     - medium
+     - Every clock gate's enable is ORed with its domain's reset.
+     - ``tile:reset``, ``top:resets``, the four-state reset simulation
+   * - R6
+     - A mass-window write reaches tile 0 and tile 7 two cycles apart,
+       so one event is classified under both settings.
+     - medium
+     - Writes change only the register file; an apply drains the
+       pipeline, copies the whole configuration and resumes.
+     - ``top:apply``
+   * - R7
+     - In ``shift`` every clock gate has SE = 1, which the flow's timer
+       takes as passing no edge, so paths into gated registers are
+       never hold-repaired.
+     - medium
+     - The flow's repair steps use an SDC that leaves ``scan_en`` free;
+       only the sign-off SDCs hold it by case analysis.
+     - ``shift`` hold at the fast corner in the first full sign-off run
+       (not yet run)
+   * - R8
+     - A repeated clock trunk fed from the west edge reaches the
+       region-input registers of regions 0 and 7 about 170 ps either
+       side of their mean, against a window of 47 ps.
+     - medium
+     - An unloaded spine to the middle of the strip, then a balanced
+       tree to the columns.
+     - the top's clock tree report and sign-off ``clocks`` (not yet
+       run)
+   * - R9
+     - Hold inside a tile reads 4 to 6 ps worse flat than alone, and
+       views with the stock driving cell read boundary hold 23 ps
+       better than flat.
+     - medium
+     - A tile hold margin of 10 ps; timing views one corner a session,
+       from an SDC without ``set_driving_cell``.
+     - the flat-timing script at SS and FF (not yet run)
+   * - R10
+     - Per-seed pair terms need 20 to 26 multipliers a tile, about
+       40,000 cells.
+     - medium
+     - Hadron-pair terms once an event for the band of the seed list,
+       one seed-strip unit a strip, masses as sums of kept terms.
+     - cells by unit at the first synthesis (runs/)
+   * - R11
+     - The SRAM's supplies are M4 stripes only, which a grid of M7 to
+       M9 reaches nowhere.
+     - medium
+     - M1/M2 rails and M5/M6 straps in the top's logic areas, M6 straps
+       over each SRAM joined to its M4 stripes by stacked vias.
+     - the top's grid check and sign-off ``macros`` at the first top
+       placement
+   * - R12
+     - Not shown to fail: the rotated SRAM's M4 pins run against M4's
+       preferred direction.
+     - risk
+     - None yet; upright SRAMs under wider tiles are the fallback.
+     - pin access and global route of all SRAM nets at the first top
+       placement (runs/)
+   * - R13
+     - Partial words on the wrong parity at ``last`` give a read five
+       cycles after the last word, so the ingress share of the latency
+       needs 10 cycles, and the shares summed to 85.
+     - low
+     - Shares of at most 10, 57, 6 and 11 cycles (84), planned 8, 53, 5
+       and 11 (77).
+     - ``tile:latency``, ``top:latency`` (latency figures)
+   * - B1
+     - A three-prong tau with hadron A (40 GeV) just inside region 0
+       and B (30 GeV) and C (20 GeV) just inside region 1: tile 0 seeds
+       A and sends A+B+C; tile 1 may not seed A, so B seeds the same
+       A+B+C, and the merge sends two 90 GeV taus for one decay.
+     - high
+     - Border hadrons seed and claim in the common order (pT, η, φ,
+       then arrival), which both tiles apply alike to the candidates that
+       they both see, and a tile sends only taus whose seed came on its
+       own lane. A seed hadron so gives at most one tau in the block; a
+       border candidate may still be a constituent of taus in two tiles.
+     - ``tile:border`` (A on the own lane and the mirror view from the
+       neighbour), ``top:border`` (at the 0/1 and 7/0 borders)
