@@ -290,7 +290,9 @@ AXI4-Lite register map
 ======================
 
 Addresses are byte addresses; every register is 32 bits wide and word
-aligned. Bits not listed read 0 and ignore writes.
+aligned, and address bits 1:0 are ignored. Bits not listed read 0 and
+ignore writes. ``APPLY`` starts an apply only when byte 0 is written
+(``WSTRB[0]`` high) with bit 0 set.
 
 .. list-table::
    :header-rows: 1
@@ -365,10 +367,12 @@ values, every tile copy and feeder copy returns to the defaults, the
 ingress units, count tables, scheduler, tiles and merge are emptied, and
 the status counters are cleared. SRAM contents are not cleared; no
 stale word reaches a tile, since reads follow the count tables. While
-``rst_n`` is low, region words are dropped, ``tau_valid`` is low, and the
-AXI slave holds ``AWREADY`` and ``ARREADY`` low. A transfer that has
-already been taken when ``rst_n`` falls completes with response SLVERR
-(read data 0) and changes no register.
+``rst_n`` is low, region words are dropped and ``tau_valid`` is low.
+``AWREADY`` and ``ARREADY`` are low from the second ``axi_clk`` cycle
+after ``rst_n`` falls until it rises. A transfer taken before then that
+the register file has not yet performed completes with response SLVERR
+(read data 0) and changes no register; one already performed completes
+with OKAY.
 
 While ``rst_n`` is low, each ingress still follows its stream's framing:
 a word without ``last`` marks the stream as mid-event, a word with
@@ -379,9 +383,9 @@ streams at one crossing after ``rst_n``, since the streams carry no
 event number.
 
 ``s_axi_aresetn`` alone clears the AXI handshake state (``BVALID`` and
-``RVALID`` low, any transfer in progress abandoned) and keeps every
-register. A write that the register file has already taken completes
-inside the core domain.
+``RVALID`` low) and keeps every register. A transfer that the register
+file has not yet performed when ``s_axi_aresetn`` falls is abandoned; a
+write that it has already performed stays written.
 
 Both resets together act as each alone.
 
