@@ -45,6 +45,13 @@ module tau_regs (
   logic [7:0] border_value;
   logic [7:0][15:0] cut_events;
   logic [7:0][15:0] cut_candidates;
+  logic axi_reset_n_q;
+
+  // the core side sees the AXI reset through an axi_clk flop, because the
+  // port's 1000 ps input budget leaves no room for a path into clk
+  always_ff @(posedge axi_clk) begin
+    axi_reset_n_q <= s_axi_aresetn;
+  end
 
   tau_axi_slave u_axi_slave (
     .axi_clk         (axi_clk),
@@ -83,7 +90,7 @@ module tau_regs (
   tau_register_file u_register_file (
     .clk             (clk),
     .core_rst_n      (core_rst_n),
-    .s_axi_aresetn   (s_axi_aresetn),
+    .s_axi_aresetn   (axi_reset_n_q),
     .scan_en         (scan_en),
     .request_toggle  (request_toggle),
     .request_write   (request_write),
