@@ -1,6 +1,6 @@
 from dataclasses import dataclass, field
 
-NUM_STRIPS = 6
+NUM_STRIPS = 4
 STORE_SLOTS = 24
 MAX_SEEDS = 12
 FRAME_CYCLES = 24

@@ -1,5 +1,5 @@
 module tau_calibration #(
-  parameter int NUM_STRIPS = 6
+  parameter int NUM_STRIPS = 4
 ) (
   input  logic                     clk,
   input  logic [3:0]               hypothesis,

@@ -1,5 +1,5 @@
 module tau_claim_arbiter #(
-  parameter int NUM_STRIPS = 6
+  parameter int NUM_STRIPS = 4
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

@@ -1,5 +1,5 @@
 module tau_rank #(
-  parameter int NUM_STRIPS = 6
+  parameter int NUM_STRIPS = 4
 ) (
   input  logic                         clk,
   input  logic [(NUM_STRIPS+7)*14-1:0] visible_pt,
