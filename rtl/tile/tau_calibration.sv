@@ -3,7 +3,6 @@ module tau_calibration #(
 ) (
   input  logic                     clk,
   input  logic [3:0]               hypothesis,
-  input  logic [2:0]               bin,
   input  logic [5*14-1:0]          window_pt,
   input  logic [4:0]               window_charge,
   input  logic [NUM_STRIPS*14-1:0] strip_pt,
@@ -22,8 +21,8 @@ module tau_calibration #(
   logic [1:0]  mode_now;
   logic        charge_now;
   logic [15:0] visible_sum;
-  logic [9:0]  factor;
   logic [13:0] visible_5;
+  logic [2:0]  bin_5;
   logic [9:0]  factor_5;
   logic [1:0]  mode_5;
   logic        charge_5;
@@ -57,19 +56,21 @@ module tau_calibration #(
 
   assign visible_sum = 16'(window_pt[13:0]) + 16'(first_pt) + 16'(second_pt);
 
-  always_comb begin
-    factor = '0;
-    for (int m = 0; m < 3; m++) begin
-      if (mode_now == 2'(m))
-        factor = cal_factors[10*(8*m + int'(bin)) +: 10];
-    end
-  end
-
   always_ff @(posedge clk) begin
     visible_5 <= (visible_sum[15:14] != 2'b0) ? 14'h3fff : visible_sum[13:0];
-    factor_5  <= factor;
     mode_5    <= mode_now;
     charge_5  <= charge_now;
+  end
+
+  // factor by mode and bin
+  assign bin_5 = (visible_5[13:9] != '0) ? 3'd7 : visible_5[8:6];
+
+  always_comb begin
+    factor_5 = '0;
+    for (int m = 0; m < 3; m++) begin
+      if (mode_5 == 2'(m))
+        factor_5 = cal_factors[10*(8*m + int'(bin_5)) +: 10];
+    end
   end
 
   // product in two halves of the factor, then rounding half up

@@ -45,7 +45,7 @@ module tau_classifier #(
   logic                       window_shift;
   logic [5*14-1:0]            window_pt;
   logic [5*5-1:0]             window_slot;
-  logic [4:0]                 window_charge;
+  logic                       seed_charge;
   logic [9:0]                 seed_eta;
   logic [9:0]                 seed_phi;
   logic                       seed_own;
@@ -61,24 +61,24 @@ module tau_classifier #(
   logic [9:0]                 eta_stage [1:6];
   logic [9:0]                 phi_stage [1:6];
   logic [6:1]                 own_stage;
-  logic [5*14-1:0]            pt_stage [1:4];
-  logic [4:0]                 charge_stage [1:4];
+  logic [13:0]                pt_history [4];
+  logic [3:0]                 charge_history;
+  logic [5*14-1:0]            constituent_pt;
+  logic [4:0]                 constituent_charge;
   logic [6:4]                 last_stage;
 
   logic [5:0]                 three_valid;
   logic [NUM_HYPOTHESES*14-1:0]      visible_pt;
+  logic [5:0]                        prong_order;
   logic [NUM_HYPOTHESES-1:0]         hypothesis_valid;
-  logic [NUM_HYPOTHESES*24-1:0]      hypothesis_mask;
+  logic [5*24-1:0]                   slot_mask;
   logic [NUM_HYPOTHESES-1:0]         ranked_valid;
   logic [NUM_HYPOTHESES*24-1:0]      ranked_mask;
   logic [NUM_HYPOTHESES*4-1:0]       ranked_index;
-  logic [NUM_HYPOTHESES*3-1:0]       ranked_bin;
   logic [NUM_HYPOTHESES-1:0]         choice;
   logic [23:0]                taken;
   logic [3:0]                 chosen_index;
-  logic [2:0]                 chosen_bin;
   logic [3:0]                 hypothesis_4;
-  logic [2:0]                 bin_4;
   logic [23:0]                taken_4;
   logic [6:4]                 accepted_stage;
 
@@ -110,7 +110,7 @@ module tau_classifier #(
     .window_shift  (window_shift),
     .window_pt     (window_pt),
     .window_slot   (window_slot),
-    .window_charge (window_charge),
+    .seed_charge   (seed_charge),
     .seed_eta      (seed_eta),
     .seed_phi      (seed_phi),
     .seed_own      (seed_own),
@@ -123,6 +123,7 @@ module tau_classifier #(
   tau_pair_terms u_pair_terms (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .stream_first  (stream_first),
     .stream_pt     (stream_pt),
     .stream_eta    (stream_eta),
@@ -169,18 +170,25 @@ module tau_classifier #(
     eta_stage[1]    <= seed_eta;
     phi_stage[1]    <= seed_phi;
     own_stage[1]    <= seed_own;
-    pt_stage[1]     <= window_pt;
-    charge_stage[1] <= window_charge;
     for (int s = 2; s <= 6; s++) begin
       eta_stage[s] <= eta_stage[s-1];
       phi_stage[s] <= phi_stage[s-1];
       own_stage[s] <= own_stage[s-1];
     end
-    for (int s = 2; s <= 4; s++) begin
-      pt_stage[s]     <= pt_stage[s-1];
-      charge_stage[s] <= charge_stage[s-1];
-    end
   end
+
+  // the window has moved on by four positions when the accepted hypothesis is calibrated, so its
+  // first entry is kept for four cycles. Once the window stops, the copies repeat position 11,
+  // which only hypotheses past the end of the list would read.
+  always_ff @(posedge clk) begin
+    pt_history[0]  <= window_pt[13:0];
+    charge_history <= {seed_charge, charge_history[3:1]};
+    for (int s = 1; s < 4; s++)
+      pt_history[s] <= pt_history[s-1];
+  end
+
+  assign constituent_pt     = {window_pt[13:0], pt_history[0], pt_history[1], pt_history[2], pt_history[3]};
+  assign constituent_charge = {seed_charge, charge_history};
 
   // hypotheses and ranking
   tau_hypotheses #(
@@ -196,14 +204,14 @@ module tau_classifier #(
     .strip_pt         (strip_pt),
     .strip_eta        (strip_eta),
     .strip_phi        (strip_phi),
-    .strip_mask       (strip_mask),
     .signal_cone2     (signal_cone2),
     .mass_strip_lo    (mass_strip_lo),
     .mass_strip_hi    (mass_strip_hi),
     .three_valid      (three_valid),
     .visible_pt       (visible_pt),
+    .prong_order      (prong_order),
     .hypothesis_valid (hypothesis_valid),
-    .hypothesis_mask  (hypothesis_mask)
+    .slot_mask        (slot_mask)
   );
 
   tau_rank #(
@@ -211,12 +219,13 @@ module tau_classifier #(
   ) u_rank (
     .clk              (clk),
     .visible_pt       (visible_pt),
+    .prong_order      (prong_order),
     .hypothesis_valid (hypothesis_valid),
-    .hypothesis_mask  (hypothesis_mask),
+    .slot_mask        (slot_mask),
+    .strip_mask       (strip_mask),
     .ranked_valid     (ranked_valid),
     .ranked_mask      (ranked_mask),
-    .ranked_index     (ranked_index),
-    .ranked_bin       (ranked_bin)
+    .ranked_index     (ranked_index)
   );
 
   // claim
@@ -234,16 +243,12 @@ module tau_classifier #(
 
   always_comb begin
     chosen_index = '0;
-    chosen_bin   = '0;
-    for (int r = 0; r < NUM_HYPOTHESES; r++) begin
+    for (int r = 0; r < NUM_HYPOTHESES; r++)
       chosen_index = chosen_index | (ranked_index[4*r +: 4] & {4{choice[r]}});
-      chosen_bin   = chosen_bin | (ranked_bin[3*r +: 3] & {3{choice[r]}});
-    end
   end
 
   always_ff @(posedge clk) begin
     hypothesis_4        <= chosen_index;
-    bin_4               <= chosen_bin;
     taken_4             <= taken;
     accepted_stage[4]   <= choice != '0;
     accepted_stage[6:5] <= accepted_stage[5:4];
@@ -273,9 +278,8 @@ module tau_classifier #(
   ) u_calibration (
     .clk           (clk),
     .hypothesis    (hypothesis_4),
-    .bin           (bin_4),
-    .window_pt     (pt_stage[4]),
-    .window_charge (charge_stage[4]),
+    .window_pt     (constituent_pt),
+    .window_charge (constituent_charge),
     .strip_pt      (strip_pt),
     .cal_factors   (cal_factors),
     .mode          (mode),

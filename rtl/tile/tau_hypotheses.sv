@@ -11,14 +11,14 @@ module tau_hypotheses #(
   input  logic [NUM_STRIPS*14-1:0]     strip_pt,
   input  logic [NUM_STRIPS*10-1:0]     strip_eta,
   input  logic [NUM_STRIPS*10-1:0]     strip_phi,
-  input  logic [NUM_STRIPS*24-1:0]     strip_mask,
   input  logic [15:0]                  signal_cone2,
   input  logic [15:0]                  mass_strip_lo,
   input  logic [15:0]                  mass_strip_hi,
   input  logic [5:0]                   three_valid,
   output logic [(NUM_STRIPS+7)*14-1:0] visible_pt,
+  output logic [5:0]                   prong_order,
   output logic [NUM_STRIPS+6:0]        hypothesis_valid,
-  output logic [(NUM_STRIPS+7)*24-1:0] hypothesis_mask
+  output logic [5*24-1:0]              slot_mask
 );
 
   localparam int THREE = NUM_STRIPS + 1;
@@ -31,7 +31,6 @@ module tau_hypotheses #(
   logic                  active_2;
   logic [5*5-1:0]        slot_1;
   logic [5*5-1:0]        slot_2;
-  logic [23:0]           slot_bit [5];
 
   assign seed_pt = window_pt[13:0];
 
@@ -48,6 +47,7 @@ module tau_hypotheses #(
       sum = 16'(seed_pt) + 16'(window_pt[14*FIRST[3*c +: 3] +: 14])
             + 16'(window_pt[14*SECOND[3*c +: 3] +: 14]);
       visible_pt[14*(THREE+c) +: 14] <= (sum[15:14] != 2'b0) ? 14'h3fff : sum[13:0];
+      prong_order[c] <= window_pt[14*FIRST[3*c +: 3] +: 14] >= window_pt[14*SECOND[3*c +: 3] +: 14];
     end
   end
 
@@ -76,24 +76,18 @@ module tau_hypotheses #(
     slot_2   <= slot_1;
   end
 
-  // validity and constituent masks, two cycles after the seed
+  // validity and window slots, two cycles after the seed
   always_comb begin
     for (int i = 0; i < 5; i++)
-      slot_bit[i] = 24'd1 << slot_2[5*i +: 5];
+      slot_mask[24*i +: 24] = 24'd1 << slot_2[5*i +: 5];
   end
 
   always_comb begin
     hypothesis_valid[0] = active_2;
-    hypothesis_mask[23:0] = slot_bit[0];
-    for (int k = 0; k < NUM_STRIPS; k++) begin
+    for (int k = 0; k < NUM_STRIPS; k++)
       hypothesis_valid[1+k] = active_2 & strip_valid[k];
-      hypothesis_mask[24*(1+k) +: 24] = slot_bit[0] | strip_mask[24*k +: 24];
-    end
-    for (int c = 0; c < 6; c++) begin
+    for (int c = 0; c < 6; c++)
       hypothesis_valid[THREE+c] = active_2 & three_valid[c];
-      hypothesis_mask[24*(THREE+c) +: 24] = slot_bit[0] | slot_bit[FIRST[3*c +: 3]]
-                                            | slot_bit[SECOND[3*c +: 3]];
-    end
   end
 
 endmodule

@@ -24,10 +24,11 @@ module tau_isolation (
   logic        writing;
   logic [3:0]  write_position;
   logic [23:0] cone_table [12];
+  logic [11:0] table_clk;
   logic [23:0] seed_cone;
   logic        pt_clk;
   logic [13:0] pt [24];
-  logic [16:0] part [3];
+  logic [13:0] part [3];
 
   // cone of each list position over every slot, as the positions pass on the stream
   for (genvar j = 0; j < 24; j++) begin : g_slot
@@ -51,11 +52,22 @@ module tau_isolation (
     end
   end
 
+  // each cross term of a square is taken once, doubled
+  function automatic logic [14:0] square_sum(input logic [6:0] x, input logic [6:0] y);
+    logic [14:0] sum;
+    sum = '0;
+    for (int i = 0; i < 7; i++) begin
+      sum = sum + (x[i] ? 15'({x >> (i + 1), 2'b01} << (2 * i)) : 15'd0)
+                + (y[i] ? 15'({y >> (i + 1), 2'b01} << (2 * i)) : 15'd0);
+    end
+    return sum;
+  endfunction
+
   always_comb begin
     for (int j = 0; j < 24; j++) begin
       logic [15:0] dr2;
-      dr2 = 16'(eta_step[j] * eta_step[j]) + 16'(phi_step[j] * phi_step[j]);
-      cone[j] = dr2 <= iso_cone2;
+      dr2 = 16'(square_sum(eta_step[j], phi_step[j]));
+      cone[j] = store_valid[j] && dr2 <= iso_cone2;
     end
   end
 
@@ -72,11 +84,22 @@ module tau_isolation (
     end
   end
 
+  // one gated row a list position
   for (genvar p = 0; p < 12; p++) begin : g_table
-    always_ff @(posedge clk) begin
-      if (writing && write_position == 4'(p))
-        cone_table[p] <= cone;
-    end
+    tau_clock_gate u_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (writing && write_position == 4'(p)),
+      .scan_en (scan_en),
+      .gclk    (table_clk[p])
+    );
+
+    logic [23:0] row;
+
+    always_ff @(posedge table_clk[p])
+      row <= cone;
+
+    assign cone_table[p] = row;
   end
 
   always_ff @(posedge clk) begin
@@ -88,7 +111,6 @@ module tau_isolation (
   end
 
   // the store changes before the last seed is summed, so its pt is held from strips_ready
-  // empty slots are held as 0 and need no cone test
   tau_clock_gate u_pt_gate (
     .clk     (clk),
     .rst_n   (rst_n),
@@ -99,24 +121,25 @@ module tau_isolation (
 
   always_ff @(posedge pt_clk) begin
     for (int j = 0; j < 24; j++)
-      pt[j] <= store_valid[j] ? store_pt[14*j +: 14] : 14'd0;
+      pt[j] <= store_pt[14*j +: 14];
   end
 
   // sum over the cone less the constituents, in two steps
+  // no term is negative, so the partial sums can saturate like the total
   always_ff @(posedge clk) begin
     for (int g = 0; g < 3; g++) begin
       logic [16:0] sum;
       sum = '0;
       for (int j = 8*g; j < 8*g + 8; j++)
         sum = sum + ((seed_cone[j] && !taken[j]) ? 17'(pt[j]) : 17'd0);
-      part[g] <= sum;
+      part[g] <= (sum[16:14] != '0) ? 14'h3fff : sum[13:0];
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [18:0] total;
-    total = 19'(part[0]) + 19'(part[1]) + 19'(part[2]);
-    iso <= (total[18:14] != '0) ? 14'h3fff : total[13:0];
+    logic [15:0] total;
+    total = 16'(part[0]) + 16'(part[1]) + 16'(part[2]);
+    iso <= (total[15:14] != '0) ? 14'h3fff : total[13:0];
   end
 
 endmodule

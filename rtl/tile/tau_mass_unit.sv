@@ -73,10 +73,9 @@ module tau_mass_unit (
   // (low + high * 256) >> 4 is low >> 4 plus 16 times high
   assign mass_sum = {1'b0, mass_low_step[15:0]} + {1'b0, mass_high_step[11:0], 4'b0};
 
-  always_ff @(posedge clk) begin
-    mass    <= (mass_low_step[19:16] != '0 || mass_high_step[22:12] != '0 || mass_sum[16])
-               ? 16'hffff : mass_sum[15:0];
-    in_cone <= cone_step;
-  end
+  // the last register of the four cycles is the user's
+  assign mass    = (mass_low_step[19:16] != '0 || mass_high_step[22:12] != '0 || mass_sum[16])
+                   ? 16'hffff : mass_sum[15:0];
+  assign in_cone = cone_step;
 
 endmodule

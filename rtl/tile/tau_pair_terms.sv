@@ -1,6 +1,7 @@
 module tau_pair_terms (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        stream_first,
   input  logic [13:0] stream_pt,
   input  logic [9:0]  stream_eta,
@@ -23,6 +24,8 @@ module tau_pair_terms (
   logic [9:0]  back_phi [1:4];
   logic [8:1]  back_charge;
 
+  logic [15:0] pair_mass [1:4];
+  logic        pair_cone [1:4];
   logic [15:0] unit_mass [1:4];
   logic        unit_cone [1:4];
   logic [47:0] mass_line1;
@@ -41,6 +44,7 @@ module tau_pair_terms (
   logic [3:0]  position;
   logic [5:0]  result;
   logic [5:0]  table_valid [12];
+  logic [11:0] table_clk;
 
   // list positions c-1 to c-4 behind the stream, charges to c-8
   always_ff @(posedge clk) begin
@@ -66,9 +70,14 @@ module tau_pair_terms (
       .b_eta   (stream_eta),
       .b_phi   (stream_phi),
       .cone2   (signal_cone2),
-      .mass    (unit_mass[q]),
-      .in_cone (unit_cone[q])
+      .mass    (pair_mass[q]),
+      .in_cone (pair_cone[q])
     );
+
+    always_ff @(posedge clk) begin
+      unit_mass[q] <= pair_mass[q];
+      unit_cone[q] <= pair_cone[q];
+    end
   end
 
   // delay lines keep unit q's pairs for up to 4-q more columns
@@ -136,10 +145,20 @@ module tau_pair_terms (
   end
 
   for (genvar p = 0; p < 12; p++) begin : g_table
-    always_ff @(posedge clk) begin
-      if (combining && position == 4'(p))
-        table_valid[p] <= result;
-    end
+    tau_clock_gate u_gate (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .enable  (combining && position == 4'(p)),
+      .scan_en (scan_en),
+      .gclk    (table_clk[p])
+    );
+
+    logic [5:0] row;
+
+    always_ff @(posedge table_clk[p])
+      row <= result;
+
+    assign table_valid[p] = row;
   end
 
   always_comb begin

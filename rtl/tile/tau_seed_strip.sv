@@ -29,6 +29,7 @@ module tau_seed_strip (
     .in_cone (in_cone)
   );
 
-  assign valid = strip_present && in_cone && mass >= mass_strip_lo && mass <= mass_strip_hi;
+  always_ff @(posedge clk)
+    valid <= strip_present && in_cone && mass >= mass_strip_lo && mass <= mass_strip_hi;
 
 endmodule

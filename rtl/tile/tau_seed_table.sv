@@ -19,7 +19,7 @@ module tau_seed_table (
   input  logic              window_shift,
   output logic [5*14-1:0]   window_pt,
   output logic [5*5-1:0]    window_slot,
-  output logic [4:0]        window_charge,
+  output logic              seed_charge,
   output logic [9:0]        seed_eta,
   output logic [9:0]        seed_phi,
   output logic              seed_own,
@@ -31,10 +31,7 @@ module tau_seed_table (
   typedef struct packed {
     logic        live;
     logic [4:0]  slot;
-    logic        own;
     logic        charge;
-    logic [9:0]  phi;
-    logic [9:0]  eta;
     logic [13:0] pt;
   } seed_entry_t;
 
@@ -42,12 +39,19 @@ module tau_seed_table (
   logic        fetching;
   logic [4:0]  fetch_slot;
   seed_entry_t fetched;
+  logic [9:0]  fetched_eta;
+  logic [9:0]  fetched_phi;
   seed_entry_t entry [12];
   logic [11:0] entry_clk;
   seed_entry_t tail_entry;
   seed_entry_t window [5];
   logic [3:0]  tail_position;
   logic        window_clk;
+  logic [4:0]  lead_slot;
+  logic        lead_own;
+  logic [9:0]  follow_eta;
+  logic [9:0]  follow_phi;
+  logic        follow_own;
 
   // one list position a cycle, 16 cycles from seeds_ready
   assign fetching = seeds_ready | (fetch_position != 4'd0);
@@ -70,15 +74,16 @@ module tau_seed_table (
 
   always_comb begin
     fetched      = '0;
+    fetched_eta  = '0;
+    fetched_phi  = '0;
     fetched.slot = fetch_slot;
     fetched.live = fetch_position < seed_count;
     for (int j = 0; j < 24; j++) begin
       if (fetch_slot == 5'(j)) begin
         fetched.pt     = store_pt[14*j +: 14];
-        fetched.eta    = store_eta[10*j +: 10];
-        fetched.phi    = store_phi[10*j +: 10];
         fetched.charge = store_charge[j];
-        fetched.own    = store_own[j];
+        fetched_eta    = store_eta[10*j +: 10];
+        fetched_phi    = store_phi[10*j +: 10];
       end
     end
   end
@@ -92,8 +97,8 @@ module tau_seed_table (
 
   always_ff @(posedge clk) begin
     stream_pt     <= fetched.pt;
-    stream_eta    <= fetched.eta;
-    stream_phi    <= fetched.phi;
+    stream_eta    <= fetched_eta;
+    stream_phi    <= fetched_phi;
     stream_charge <= fetched.charge;
   end
 
@@ -160,15 +165,37 @@ module tau_seed_table (
     for (int i = 0; i < 5; i++) begin
       window_pt[14*i +: 14] = window[i].pt;
       window_slot[5*i +: 5] = window[i].slot;
-      window_charge[i]      = window[i].charge;
     end
   end
 
-  assign seed_eta  = window[0].eta;
-  assign seed_phi  = window[0].phi;
-  assign seed_own  = window[0].own;
-  assign seed_live = window[0].live;
-  assign lead_eta  = window[2].eta;
-  assign lead_phi  = window[2].phi;
+  // the seed at entry 2 reads its coordinates from the store and keeps them for the two steps to
+  // entry 0. The last read comes 13 cycles after strips_ready, which the store outlasts only while
+  // strips_ready follows seeds_ready by at most 10 cycles.
+  assign lead_slot = window[2].slot;
+
+  always_comb begin
+    lead_eta = '0;
+    lead_phi = '0;
+    lead_own = 1'b0;
+    for (int j = 0; j < 24; j++) begin
+      if (lead_slot == 5'(j)) begin
+        lead_eta = store_eta[10*j +: 10];
+        lead_phi = store_phi[10*j +: 10];
+        lead_own = store_own[j];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    follow_eta <= lead_eta;
+    follow_phi <= lead_phi;
+    follow_own <= lead_own;
+    seed_eta   <= follow_eta;
+    seed_phi   <= follow_phi;
+    seed_own   <= follow_own;
+  end
+
+  assign seed_live   = window[0].live;
+  assign seed_charge = window[0].charge;
 
 endmodule
