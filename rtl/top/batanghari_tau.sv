@@ -247,7 +247,6 @@ module batanghari_tau (
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
     .tile_valid (tile_valid),
-    .tile_last  (tile_last),
     .tile_data  (tile_data),
     .tau_valid  (tau_valid),
     .tau_last   (tau_last),

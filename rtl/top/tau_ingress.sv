@@ -114,8 +114,30 @@ module tau_ingress (
   assign pair               = charged_pair || other_pair;
   assign charged_words_next = charged_words + 5'(charged_pair);
   assign other_words_next   = other_words + 5'(other_pair);
-  assign up_words           = charged_words_next + 5'(charged_odd || other_odd);
-  assign total_words        = up_words + other_words_next;
+
+  // The last word of an event adds at most two words to the counted ones. The
+  // three sums come from registers and the late pair and odd flags only pick
+  // one, because the sums reach the count table in the same cycle.
+  logic [4:0] stored_words;
+  logic [1:0] up_added;
+  logic [1:0] total_added;
+
+  assign stored_words = charged_words + other_words;
+  assign up_added     = 2'(charged_pair) + 2'(charged_odd || other_odd);
+  assign total_added  = 2'(pair) + 2'(charged_odd || other_odd);
+
+  always_comb begin
+    case (up_added)
+      2'd0:    up_words = charged_words;
+      2'd1:    up_words = charged_words + 5'd1;
+      default: up_words = charged_words + 5'd2;
+    endcase
+    case (total_added)
+      2'd0:    total_words = stored_words;
+      2'd1:    total_words = stored_words + 5'd1;
+      default: total_words = stored_words + 5'd2;
+    endcase
+  end
 
   assign pair_low     = charged_pair ? charged_half : other_half;
   assign pair_address = charged_pair ? {write_slot, charged_words[3:0]}
@@ -137,19 +159,23 @@ module tau_ingress (
   logic        mark_end;
 
   // An event that ends without a word in this cycle has its last word in the
-  // queue already, unless the queue drains now, so that word is marked.
-  assign end_done = !pair && !shared && (total_words == 5'd0 || queue_settled);
+  // queue already, unless the queue drains now, so that word is marked. The
+  // test for an event without words reads the counters and not total_words,
+  // to keep the adder out of the loop through the count table.
+  assign end_done = !pair && !shared
+                    && ((charged_words == 5'd0 && other_words == 5'd0) || queue_settled);
   assign mark_end = stored_end && !pair && !shared && !end_done;
 
   tau_write_queue u_queue (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
+    .pair_entry   (pair_entry),
+    .shared_entry (shared_entry),
+    .first_pair   (pair),
     .push_first   (pair || shared),
-    .first_entry  (pair ? pair_entry : shared_entry),
     .first_end    (stored_end && !(pair && shared)),
     .push_second  (pair && shared),
-    .second_entry (shared_entry),
     .second_end   (1'b1),
     .mark_end     (mark_end),
     .pop          (write_now),
@@ -293,7 +319,9 @@ module tau_ingress (
   tau_count_table u_table (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .write_slot       (write_slot),
+    .write_advance    (event_end),
     .slot_busy        (slot_busy),
     .slot_cut         (slot_cut),
     .event_first      (first),

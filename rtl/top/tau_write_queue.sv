@@ -3,11 +3,12 @@ module tau_write_queue (
   input  logic        rst_n,
   input  logic        scan_en,
 
+  input  logic [83:0] pair_entry,
+  input  logic [83:0] shared_entry,
+  input  logic        first_pair,
   input  logic        push_first,
-  input  logic [83:0] first_entry,
   input  logic        first_end,
   input  logic        push_second,
-  input  logic [83:0] second_entry,
   input  logic        second_end,
   input  logic        mark_end,
 
@@ -55,7 +56,19 @@ module tau_write_queue (
     end
   end
 
-  // entries
+  // Entry i loads only from bus i mod 3. The depth is a multiple of 3, so the
+  // two entries of a double push sit on different buses and the choice
+  // between the pair and the shared word is made once a bus, not once an
+  // entry. A second entry is always the shared word.
+  logic [2:0]       tail_bus;
+  logic [2:0][83:0] bus_entry;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      bus_entry[k] = (first_pair && tail_bus[k]) ? pair_entry : shared_entry;
+    end
+  end
+
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic        load_first;
     logic        load_second;
@@ -74,7 +87,7 @@ module tau_write_queue (
     );
 
     always_ff @(posedge entry_clk) begin
-      data <= load_first ? first_entry : second_entry;
+      data <= bus_entry[i % 3];
     end
 
     assign entry[i] = data;
@@ -93,18 +106,21 @@ module tau_write_queue (
   // pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      head  <= DEPTH'(1);
-      tail  <= '0;
-      count <= '0;
-      high  <= 1'b0;
+      head     <= DEPTH'(1);
+      tail     <= '0;
+      tail_bus <= 3'b001;
+      count    <= '0;
+      high     <= 1'b0;
     end else begin
       if (pop) begin
         head <= {head[DEPTH-2:0], head[DEPTH-1]};
       end
       if (push_second) begin
-        tail <= (tail_next == 4'(DEPTH - 1)) ? 4'd0 : tail_next + 4'd1;
+        tail     <= (tail_next == 4'(DEPTH - 1)) ? 4'd0 : tail_next + 4'd1;
+        tail_bus <= {tail_bus[0], tail_bus[2:1]};
       end else if (push_first) begin
-        tail <= tail_next;
+        tail     <= tail_next;
+        tail_bus <= {tail_bus[1:0], tail_bus[2]};
       end
       count <= count_next;
       high  <= count_next > 4'(HALF);
@@ -116,6 +132,7 @@ module tau_write_queue (
       assert (count_next <= 4'(DEPTH));
       assert (!(push_second && !push_first));
       assert (!(pop && count == 4'd0));
+      assert (tail_bus == 3'b001 << (tail % 4'd3));
     end
   end
 
