@@ -1,0 +1,1 @@
+scan_swap_flops scan_en

@@ -1,0 +1,138 @@
+LAYOUT_DIR    ?= build/layout
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+OPENROAD      ?= openroad
+PYTHON        ?= python3
+
+TILE_NETLIST  ?= build/tau_tile/synth/tau_tile.v
+TILE_SDC      ?= constraints/tau_tile.flow.sdc
+TOP_NETLIST   ?= build/batanghari_tau/synth/batanghari_tau.v
+TOP_SDC       ?= constraints/batanghari_tau.flow.sdc
+
+# the top is laid out against the tile's views from this stage
+TILE_VIEW_STAGE ?= 2_place
+VIEW_CORNERS    ?= ss tt ff
+
+TILE_DIR := $(LAYOUT_DIR)/tau_tile
+TOP_DIR  := $(LAYOUT_DIR)/batanghari_tau
+
+FLOW_COMMON := $(wildcard flow/common/*.tcl)
+TILE_SETUP  := $(FLOW_COMMON) flow/tau_tile/setup.tcl
+TOP_SETUP   := $(FLOW_COMMON) flow/batanghari_tau/setup.tcl
+
+TILE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TILE_DIR) NETLIST=$(TILE_NETLIST) SDC=$(TILE_SDC)
+TOP_ENV  = PLATFORM_DIR=$(PLATFORM_DIR) RESULTS_DIR=$(TOP_DIR) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
+           TILE_DIR=$(TILE_DIR)
+
+# a stage runs when the hash of its inputs' content and settings differs from
+# the stamp beside its output: $(call run_stage,script,settings)
+define run_stage
+	@mkdir -p $(@D)
+	@stamp="$$( (echo '$(strip $(2))'; cat $(filter-out FORCE,$^)) | sha256sum | cut -c1-64)"; \
+	if [ -f $@ ] && [ "$$stamp" = "$$(cat $@.sha256 2>/dev/null)" ]; then \
+	  echo "layout: $@ is current"; \
+	else \
+	  echo "layout: $@"; rm -f $@.sha256; \
+	  env $(2) $(PNR) $(1) > $(basename $@).log 2>&1 || { tail -25 $(basename $@).log; exit 1; }; \
+	  test -f $@ || { echo "layout: $(1) wrote no $@"; exit 1; }; \
+	  echo "$$stamp" > $@.sha256; \
+	fi
+endef
+
+.PHONY: FORCE layout-tile layout-top layout-tile-views layout-images layout-check \
+        tile-floorplan tile-place tile-clock tile-route tile-eco \
+        top-floorplan top-place top-clock top-route top-eco
+FORCE:
+
+# tile
+tile-floorplan: $(TILE_DIR)/1_floorplan.odb
+tile-place: $(TILE_DIR)/2_place.odb
+tile-clock: $(TILE_DIR)/3_clock.odb
+tile-route: $(TILE_DIR)/4_route.odb
+tile-eco: $(TILE_DIR)/5_eco.odb
+
+$(TILE_DIR)/1_floorplan.odb: flow/tau_tile/floorplan.tcl flow/tau_tile/scan_swap.tcl flow/tau_tile/pdn.tcl \
+    $(TILE_SETUP) $(TILE_NETLIST) $(TILE_SDC) FORCE
+	$(call run_stage,flow/tau_tile/floorplan.tcl,$(TILE_ENV))
+
+$(TILE_DIR)/2_place.odb: flow/tau_tile/place.tcl flow/tau_tile/scan_stitch.tcl $(TILE_SETUP) \
+    $(TILE_DIR)/1_floorplan.odb $(TILE_SDC) FORCE
+	$(call run_stage,flow/tau_tile/place.tcl,$(TILE_ENV))
+
+$(TILE_DIR)/3_clock.odb: flow/tau_tile/clock.tcl $(TILE_SETUP) $(TILE_DIR)/2_place.odb $(TILE_SDC) FORCE
+	$(call run_stage,flow/tau_tile/clock.tcl,$(TILE_ENV))
+
+$(TILE_DIR)/4_route.odb: flow/tau_tile/route.tcl $(TILE_SETUP) $(TILE_DIR)/3_clock.odb $(TILE_SDC) FORCE
+	$(call run_stage,flow/tau_tile/route.tcl,$(TILE_ENV))
+
+$(TILE_DIR)/5_eco.odb: flow/tau_tile/eco.tcl $(TILE_SETUP) $(TILE_DIR)/4_route.odb $(TILE_SDC) FORCE
+	$(call run_stage,flow/tau_tile/eco.tcl,$(TILE_ENV))
+
+# tile views for the top, each Liberty corner in a session of its own
+TILE_VIEWS := $(TILE_DIR)/tau_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_DIR)/tau_tile_$(corner).lib)
+layout-tile-views: $(TILE_VIEWS)
+
+$(TILE_DIR)/tau_tile.lef: flow/tau_tile/abstract.tcl $(TILE_SETUP) $(TILE_DIR)/$(TILE_VIEW_STAGE).odb FORCE
+	$(call run_stage,flow/tau_tile/abstract.tcl,$(TILE_ENV) ABSTRACT_STAGE=$(TILE_VIEW_STAGE))
+
+$(TILE_DIR)/tau_tile_%.lib: flow/tau_tile/views.tcl $(TILE_SETUP) $(TILE_DIR)/$(TILE_VIEW_STAGE).odb $(TILE_SDC) FORCE
+	$(call run_stage,flow/tau_tile/views.tcl,$(TILE_ENV) ABSTRACT_STAGE=$(TILE_VIEW_STAGE) CORNERS=$*)
+
+# top
+top-floorplan: $(TOP_DIR)/1_floorplan.odb
+top-place: $(TOP_DIR)/2_place.odb
+top-clock: $(TOP_DIR)/3_clock.odb
+top-route: $(TOP_DIR)/4_route.odb
+top-eco: $(TOP_DIR)/5_eco.odb
+
+$(TOP_DIR)/1_floorplan.odb: flow/batanghari_tau/floorplan.tcl flow/batanghari_tau/scan_swap.tcl \
+    flow/batanghari_tau/pdn.tcl $(TOP_SETUP) $(TOP_NETLIST) $(TOP_SDC) $(TILE_VIEWS) FORCE
+	$(call run_stage,flow/batanghari_tau/floorplan.tcl,$(TOP_ENV))
+
+$(TOP_DIR)/2_place.odb: flow/batanghari_tau/place.tcl flow/batanghari_tau/scan_stitch.tcl $(TOP_SETUP) \
+    $(TOP_DIR)/1_floorplan.odb $(TOP_SDC) $(TILE_VIEWS) FORCE
+	$(call run_stage,flow/batanghari_tau/place.tcl,$(TOP_ENV))
+
+$(TOP_DIR)/3_clock.odb: flow/batanghari_tau/clock.tcl $(TOP_SETUP) $(TOP_DIR)/2_place.odb $(TOP_SDC) \
+    $(TILE_VIEWS) FORCE
+	$(call run_stage,flow/batanghari_tau/clock.tcl,$(TOP_ENV))
+
+$(TOP_DIR)/4_route.odb: flow/batanghari_tau/route.tcl $(TOP_SETUP) $(TOP_DIR)/3_clock.odb $(TOP_SDC) \
+    $(TILE_VIEWS) FORCE
+	$(call run_stage,flow/batanghari_tau/route.tcl,$(TOP_ENV))
+
+$(TOP_DIR)/5_eco.odb: flow/batanghari_tau/eco.tcl $(TOP_SETUP) $(TOP_DIR)/4_route.odb $(TOP_SDC) \
+    $(TILE_VIEWS) FORCE
+	$(call run_stage,flow/batanghari_tau/eco.tcl,$(TOP_ENV))
+
+layout-tile: tile-place layout-tile-views
+layout-top: top-place
+
+# pictures and the floorplan check, on the placed DEF of each level
+IMAGE_STAGE ?= 2_place
+LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_DIR)/tau_tile.lef
+
+layout-images: doc/images/tau_tile.png doc/images/batanghari_tau.png
+
+doc/images/%.png: flow/image.tcl $(LAYOUT_DIR)/%/$(IMAGE_STAGE).odb FORCE
+	$(call run_image,$*)
+
+define run_image
+	@mkdir -p $(@D)
+	@stamp="$$(cat $(filter-out FORCE,$^) | sha256sum | cut -c1-64)"; \
+	if [ -f $@ ] && [ "$$stamp" = "$$(cat $(LAYOUT_DIR)/$(1)/image.sha256 2>/dev/null)" ]; then \
+	  echo "layout: $@ is current"; \
+	else \
+	  echo "layout: $@"; \
+	  QT_QPA_PLATFORM=offscreen DEF=$(LAYOUT_DIR)/$(1)/$(IMAGE_STAGE).def LEFS="$(LEF_FILES)" IMAGE=$@ \
+	    $(OPENROAD) -no_splash -exit flow/image.tcl > $(LAYOUT_DIR)/$(1)/image.log 2>&1 \
+	    || { tail -25 $(LAYOUT_DIR)/$(1)/image.log; exit 1; }; \
+	  echo "$$stamp" > $(LAYOUT_DIR)/$(1)/image.sha256; \
+	fi
+endef
+
+layout-check: $(TILE_DIR)/$(IMAGE_STAGE).odb $(TOP_DIR)/$(IMAGE_STAGE).odb
+	$(PYTHON) flow/check_floorplan.py --level tau_tile --results $(TILE_DIR) --stage $(IMAGE_STAGE)
+	$(PYTHON) flow/check_floorplan.py --level batanghari_tau --results $(TOP_DIR) --stage $(IMAGE_STAGE) \
+	  --tile-lef $(TILE_DIR)/tau_tile.lef
