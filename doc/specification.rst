@@ -333,6 +333,19 @@ takes its turn later as an empty region-event, so the regions stay
 aligned. A slot remembers one cut event; a region that runs 32 events
 ahead of the slowest loses alignment until the next core reset.
 
+The SRAM has one port. During a read phase the reads take the odd
+cycles and the writes the even ones; outside it, writes take any cycle.
+Completed words wait in a write queue of 9 entries (two candidates and an
+address each). The queue grows only during a read phase, where a 12-word
+event leaves the port free every second cycle. The slot being read leaves
+15 slots for new events, and the worst burst spends them on one event
+whose last candidate completes a full word and the shared word together,
+followed by 14 one-candidate events back to back with a shared word each:
+16 words in 15 cycles, of which 7 are written, leave 9. Longer events add
+at most a word every second cycle, and once the slots are full new events
+are cut. The scheduler delays the next read phase while any queue holds
+more than 4 entries.
+
 Read phase and lanes
 --------------------
 
@@ -383,30 +396,48 @@ Pipeline
 Tile
 ----
 
-Cycle 0 is the first cycle of the input frame at the tile's ports.
+Cycle 0 is the cycle in which ``cand_start`` is high at the tile's pins.
+With ``NUM_STRIPS`` = 4 the schedule is as follows.
 
 .. list-table::
    :header-rows: 1
 
    * - Cycles
      - Unit
-   * - 0 to 25
-     - port registers, input store, order matrix (one bank per event in
-       flight)
-   * - 26 to 33
-     - seed list, strip builder, one strip a cycle
-   * - 28 to 45
-     - pair terms for the seed list, then seed-strip masses and
-       hypotheses, one seed a cycle
-   * - one cycle a seed
-     - ranking, then the claim arbiter
-   * - to 55
+   * - 1 to 24
+     - port registers, then the fill bank of the input store: slot
+       assignment and the 24 x 24 order matrix, three lanes a cycle
+   * - 25
+     - work copy of the store taken for the classifier
+   * - 26 to 27
+     - seed list: hadron ranks counted from the matrix, then decoded
+   * - 28
+     - store and seed list presented to the classifier (``seeds_ready``)
+   * - 26 to 31
+     - strip builder, one strip a cycle; strips presented in cycle
+       28 + ``NUM_STRIPS``
+   * - 28 to 43
+     - pair terms of the seed list's band, one column a cycle, ahead of
+       the seeds that use them
+   * - 32 to 49
+     - one seed a cycle: seed-strip masses, hypotheses and window tests,
+       ranking, then the claim arbiter
+   * - to 53
      - isolation, calibration, output list
-   * - 56 to 59
+   * - 54 to 57
      - four taus out
 
-The tile's latency is fixed. Its measured value is given in the table of
-results below.
+The tile's latency is fixed: the last tau leaves in cycle 57 (59 with 6
+strips, 61 with 8, which would exceed the limit of 60). The classifier
+needs the strips at most 10 cycles after the seed list, which holds for
+every strip count from 4 to 8. The store and seed list stay unchanged for
+24 cycles from cycle 28, and the strips for 24 cycles from their own
+cycle, so one set of registers serves events 24 cycles apart.
+
+The claim arbiter's loop (mask test of up to 11 ranked hypotheses against
+the 24-bit claimed mask, first-free choice, and the OR of the chosen mask
+into the claimed mask) is one module of about 16 gate levels, with the
+ranked masks entering it from registers.
 
 Top
 ---
