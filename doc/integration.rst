@@ -71,8 +71,9 @@ checked again.
 Scan
 ====
 
-The block has 16 scan chains. Top chain ``k`` runs through the top's own
-segment and then through chain ``k`` of tiles 0 to 7 in order, with a
-lockup latch at each tile hand-off. ``scan_in`` and ``scan_out`` are on
-the west edge; chains are stitched by placement, so their lengths and
+The block has 16 scan chains. Top chain ``k`` runs from ``scan_in[k]``
+through chain ``k`` of tiles 0 to 7 in order and then back west through
+the top's own segment, so that it ends next to ``scan_out[k]``. A lockup
+latch is placed at each tile hand-off. ``scan_in`` and ``scan_out`` are on
+the west edge. Chains are stitched by placement, so their lengths and
 order are given in the netlist that is delivered.

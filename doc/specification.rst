@@ -450,7 +450,7 @@ Top
      - Planned
    * - event's last region word at the port to the tile's first candidate
      - 10
-     - 8
+     - 10
    * - tile, first candidate in to its first tau out
      - 57
      - 53
@@ -462,7 +462,15 @@ Top
      - 11
    * - block, last region word in to last tau out
      - 84
-     - 77
+     - 79
+
+Two of the ten cycles of the first segment only cover distance. The
+scheduler registers the status of each region (event complete, write
+queue above half) once more beside itself, because the outer regions lie
+half the strip away, and its start goes straight to a register in each
+ingress. Every lane has one register stage ahead of its tile, because the
+lanes between regions 7 and 0 cross the strip. All lanes take the stage,
+so a tile sees its three lanes in the same cycle.
 
 The block accepts one event every 24 cycles: the read phase, the strip
 builder, the pairing engine and the merge each take at most 24 cycles an
@@ -550,8 +558,12 @@ Scan
 
 Every flip-flop is a scan flip-flop, and clock gates take ``scan_en`` as
 their test enable. Each level has 16 chains, stitched by location. Top
-chain ``k`` runs through the top's own segment and then through chain
-``k`` of tiles 0 to 7 in order, with a lockup latch at each tile hand-off.
+chain ``k`` enters at ``scan_in[k]``, runs through chain ``k`` of tiles 0
+to 7 in order, and then returns west through the top's own flip-flops of
+its band, first those on ``clk`` and then those on ``axi_clk``, each from
+east to west. A chain so ends next to its ``scan_out`` pin, which has the
+400 ps output budget in ``func`` as well. A lockup latch is placed at each
+tile hand-off, after tile 7 and between the two clock domains.
 ``scan_en`` is a buffered net, never a scan flip-flop's output.
 
 Partition budgets

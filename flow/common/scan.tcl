@@ -120,20 +120,6 @@ proc serpentine {insts width_um axis} {
   return $order
 }
 
-# out along the lower half of a band and back along the upper half, so that
-# a segment spanning the strip ends where it began and no hop crosses it
-proc loop_order {insts} {
-  if {[llength $insts] == 0} { return {} }
-  lassign [split_by_location $insts 2 y] lower upper
-  set order {}
-  foreach half [list $lower $upper] direction {increasing decreasing} {
-    set keyed {}
-    foreach inst $half { lappend keyed [list [lindex [inst_center $inst] 0] $inst] }
-    foreach item [lsort -integer -$direction -index 0 $keyed] { lappend order [lindex $item 1] }
-  }
-  return $order
-}
-
 proc connect_chain {flops in_net} {
   set net $in_net
   foreach flop $flops {

@@ -54,17 +54,22 @@ module batanghari_tau (
 
   assign scan_out = '0;
 
-  // reset pipeline from the west edge
+  // Reset pipeline from the west edge. The scheduler and the merge tree lie
+  // away from the west column and take copies of core_rst_n of their own.
   logic       edge_rst_n;
   logic       core_rst_n;
+  logic       scheduler_rst_n;
+  logic       merge_rst_n;
   logic [7:0] region_rst_n;
   logic [7:0] tile_rst_n;
 
   always_ff @(posedge clk) begin
-    edge_rst_n   <= rst_n;
-    core_rst_n   <= edge_rst_n;
-    region_rst_n <= {8{edge_rst_n}};
-    tile_rst_n   <= region_rst_n;
+    edge_rst_n      <= rst_n;
+    core_rst_n      <= edge_rst_n;
+    scheduler_rst_n <= edge_rst_n;
+    merge_rst_n     <= edge_rst_n;
+    region_rst_n    <= {8{edge_rst_n}};
+    tile_rst_n      <= region_rst_n;
   end
 
   // register block
@@ -138,6 +143,20 @@ module batanghari_tau (
     cfg_tile   <= {{4{cfg_half[1]}}, {4{cfg_half[0]}}};
   end
 
+  // The border window takes the same four stages to the feeders. It changes
+  // only during an apply, which holds the scheduler for 8 more cycles.
+  logic [7:0]      border_west;
+  logic [7:0]      border_middle;
+  logic [1:0][7:0] border_half;
+  logic [7:0][7:0] border_region;
+
+  always_ff @(posedge clk) begin
+    border_west   <= border_window;
+    border_middle <= border_west;
+    border_half   <= {2{border_middle}};
+    border_region <= {{4{border_half[1]}}, {4{border_half[0]}}};
+  end
+
   // scheduler
   logic       phase_start;
   logic [7:0] event_ready;
@@ -145,7 +164,7 @@ module batanghari_tau (
 
   tau_scheduler u_scheduler (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (scheduler_rst_n),
     .event_ready (event_ready),
     .queue_high  (queue_high),
     .apply_hold  (apply_hold),
@@ -201,7 +220,7 @@ module batanghari_tau (
     tau_feeder u_feeder (
       .clk           (clk),
       .rst_n         (region_rst_n[r]),
-      .border_window (border_window),
+      .border_window (border_region[r]),
       .read_data     (read_data),
       .read_word     (read_word),
       .read_valid    (read_valid),
@@ -213,8 +232,27 @@ module batanghari_tau (
     );
   end
 
-  // tiles: a tile's west lane comes from the region below it, its east lane
-  // from the region above, with regions 7 and 0 adjacent
+  // One lane stage ahead of every tile, because the lanes between regions 7
+  // and 0 cross the strip. A tile's west lane comes from the region below it,
+  // its east lane from the region above, with regions 7 and 0 adjacent.
+  logic [7:0]       tile_start;
+  logic [7:0][37:0] tile_own;
+  logic [7:0][37:0] tile_west;
+  logic [7:0][37:0] tile_east;
+
+  for (genvar r = 0; r < 8; r++) begin : g_lane
+    always_ff @(posedge clk) begin
+      if (!region_rst_n[r]) begin
+        tile_start[r] <= 1'b0;
+      end else begin
+        tile_start[r] <= lane_start[r];
+      end
+      tile_own[r]  <= lane_own[r];
+      tile_west[r] <= lane_east[(r + 7) % 8];
+      tile_east[r] <= lane_west[(r + 1) % 8];
+    end
+  end
+
   logic [7:0]       tile_valid;
   logic [7:0]       tile_last;
   logic [7:0][50:0] tile_data;
@@ -225,10 +263,10 @@ module batanghari_tau (
     tau_tile u_tile (
       .clk        (clk),
       .rst_n      (tile_rst_n[r]),
-      .cand_start (lane_start[r]),
-      .cand_own   (lane_own[r]),
-      .cand_west  (lane_east[(r + 7) % 8]),
-      .cand_east  (lane_west[(r + 1) % 8]),
+      .cand_start (tile_start[r]),
+      .cand_own   (tile_own[r]),
+      .cand_west  (tile_west[r]),
+      .cand_east  (tile_east[r]),
       .tau_valid  (tile_valid[r]),
       .tau_last   (tile_last[r]),
       .tau_data   (tile_data[r]),
@@ -244,7 +282,7 @@ module batanghari_tau (
   // merge tree and tau output
   tau_merge u_merge (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (merge_rst_n),
     .scan_en    (scan_en),
     .tile_valid (tile_valid),
     .tile_data  (tile_data),

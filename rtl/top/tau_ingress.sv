@@ -284,7 +284,7 @@ module tau_ingress (
       if (phase_end) begin
         read_slot <= read_slot + 4'd1;
       end
-      if (phase_start) begin
+      if (phase_go) begin
         lookup_slot <= lookup_slot + 4'd1;
       end
       read_word  <= read_cycle;
@@ -296,7 +296,9 @@ module tau_ingress (
   // Word order of a slot: the charged words and the shared word upward from
   // word 0, then the other words downward from word 15. The pointers are
   // loaded from the count table between phases. The lookup for the next
-  // phase moves on to the next slot as soon as a phase is started.
+  // phase moves on to the next slot once the phase has begun here, so that
+  // phase_start, which comes from the scheduler half the strip away, only
+  // feeds phase_go.
   always_ff @(posedge clk) begin
     if (read_now) begin
       words_left <= words_left - 5'd1;

@@ -10,17 +10,33 @@ module tau_scheduler (
   output logic       pipe_empty
 );
 
-  // The last output word of an event leaves 75 cycles after its start at the
-  // latest: 3 to the tiles' ports, at most 57 to a tile's first tau (its
+  // The last output word of an event leaves 76 cycles after its start at the
+  // latest: 4 to the tiles' ports, at most 57 to a tile's first tau (its
   // last comes at most 60 after cand_start), 4 through capture, pairs,
   // halves and root, and 11 for the remaining output words.
-  localparam int DRAIN_CYCLES = 76;
+  localparam int DRAIN_CYCLES = 77;
+
+  // Region status is registered here, a cycle after the ingress, because the
+  // outer regions lie half the strip away. apply_hold is not delayed: an apply
+  // and a start must never meet.
+  logic [7:0] ready_seen;
+  logic [7:0] high_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_seen <= '0;
+      high_seen  <= '0;
+    end else begin
+      ready_seen <= event_ready;
+      high_seen  <= queue_high;
+    end
+  end
 
   logic [4:0] wait_count;
   logic [6:0] drain_count;
   logic       start_now;
 
-  assign start_now = wait_count == 5'd0 && &event_ready && !(|queue_high) && !apply_hold;
+  assign start_now = wait_count == 5'd0 && &ready_seen && !(|high_seen) && !apply_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
