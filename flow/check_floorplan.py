@@ -383,9 +383,11 @@ def check_chains(checks, design, level):
             for index, inst in visited:
                 if index == 0 or path[index - 1][0] != "latch":
                     problems.append(f"chain {k}: no lockup latch before {inst}")
-            first_tile = visited[0][0] if visited else len(path)
-            if any(kind == "flop" for kind, _, _ in path[first_tile:]):
-                problems.append(f"chain {k}: top flops after the first tile")
+            last_tile = visited[-1][0] if visited else -1
+            if any(kind == "flop" for kind, _, _ in path[:last_tile]):
+                problems.append(f"chain {k}: top flops before the last tile")
+            if last_tile + 1 >= len(path) or path[last_tile + 1][0] != "latch":
+                problems.append(f"chain {k}: no lockup latch after the last tile")
     missing = [f for f in flops if covered.get(f, 0) == 0]
     twice = [f for f, count in covered.items() if count > 1]
     if missing:
