@@ -1,0 +1,243 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.PHONY: FORCE
+
+include tools/tools.mk
+
+TILE := tau_tile
+TOP := batanghari_tau
+LEVELS := $(TILE) $(TOP)
+BUILD := build
+
+# kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIBERTY_DIR := $(PLATFORM_DIR)/lib/NLDM
+VTS := RVT LVT SLVT
+liberty = $(foreach vt,$(VTS), \
+	$(LIBERTY_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIBERTY_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIBERTY_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(LIBERTY_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+LIBERTY_SLOW := $(call liberty,SS)
+LIBERTY_TYPICAL := $(call liberty,TT)
+LIBERTY_FAST := $(call liberty,FF)
+SRAM_LIBERTY := $(LIBERTY_DIR)/fakeram_256x128.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEF := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+WIRE_RC := $(PLATFORM_DIR)/setRC.tcl
+
+# flops without a scan twin (DFFHQx4, the falling-edge DFFLQ* and the
+# asynchronous DFFASRHQNx1) are barred on top of the platform's own list
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQNx1*
+
+# designs
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+TILE_DESIGN := designs/$(TILE).json
+TOP_DESIGN := design.json
+TILE_SOURCES := $(call design_files,$(TILE_DESIGN))
+TOP_SOURCES := $(call design_files,$(TOP_DESIGN))
+
+# trial synthesis only, for example TILE_PARAMETERS=NUM_STRIPS=8 with
+# TILE_SYNTH=build/tau_tile/strips8
+TILE_PARAMETERS ?=
+
+# a stage runs again when the hash of its inputs and settings changes, not
+# their dates: $(call stamp,file,settings,inputs)
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(2)'; sha256sum $(3); } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# copies the sources beside the netlist, so that a run sees one state of them
+define snapshot
+	@test -n '$(2)' || { echo 'no sources: $(3) is missing or lists no files'; exit 1; }
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp --parents $(2) $(1)
+endef
+
+# synthesis
+TILE_SYNTH ?= $(BUILD)/$(TILE)/synth
+TOP_SYNTH ?= $(BUILD)/$(TOP)/synth
+TILE_NETLIST := $(TILE_SYNTH)/$(TILE).v
+TOP_NETLIST := $(TOP_SYNTH)/$(TOP).v
+SYNTH_SETTINGS := $(VTS) $(DONT_USE) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE)
+
+$(TILE_NETLIST).stamp: FORCE
+	$(call stamp,$@,$(TILE_PARAMETERS) $(SYNTH_SETTINGS),$(TILE_SOURCES) constraints/$(TILE).func.sdc tools/synth.tcl)
+
+$(TILE_NETLIST): $(TILE_NETLIST).stamp
+	$(call snapshot,$(TILE_SYNTH)/src,$(TILE_SOURCES),$(TILE_DESIGN))
+	rm -rf $(TILE_SYNTH)/stages
+	$(call synthesize,$(TILE),$(TILE_SYNTH),constraints/$(TILE).func.sdc,$(addprefix $(TILE_SYNTH)/src/,$(TILE_SOURCES)),$(TILE_PARAMETERS),)
+	@awk '$$1 !~ /\./' $(TILE_SYNTH)/summary.txt
+
+$(TOP_NETLIST).stamp: FORCE
+	$(call stamp,$@,$(SYNTH_SETTINGS),$(TOP_SOURCES) constraints/$(TOP).func.sdc tools/synth.tcl)
+
+$(TOP_NETLIST): $(TOP_NETLIST).stamp
+	$(call snapshot,$(TOP_SYNTH)/src,$(TOP_SOURCES),$(TOP_DESIGN))
+	rm -rf $(TOP_SYNTH)/stages
+	$(call synthesize,$(TOP),$(TOP_SYNTH),constraints/$(TOP).func.sdc,$(addprefix $(TOP_SYNTH)/src/,$(TOP_SOURCES)),,$(TILE))
+	@awk '$$1 !~ /\./' $(TOP_SYNTH)/summary.txt
+
+.PHONY: synth synth-tile synth-top
+synth: synth-tile synth-top
+synth-tile: $(TILE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+# layout stages and the views for integration
+-include flow/flow.mk
+
+# the flow's SDC sources the functional one
+$(TILE_DIR)/1_floorplan.odb $(TILE_DIR)/2_place.odb: constraints/$(TILE).func.sdc
+$(TOP_DIR)/1_floorplan.odb $(TOP_DIR)/2_place.odb: constraints/$(TOP).func.sdc
+
+# netlists of the placed and final layouts, without the taps, which have no
+# function: $(call write_netlist,database)
+define write_netlist
+	@printf '%s\n' 'read_db $(1)' 'write_verilog -remove_cells {TAPCELL*} $@' > $(basename $@).netlist.tcl
+	$(PNR) $(basename $@).netlist.tcl > $(basename $@).netlist.log 2>&1 \
+	|| { tail -n 20 $(basename $@).netlist.log; exit 1; }
+endef
+
+$(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
+
+.PRECIOUS: $(LAYOUT_DIR)/%.v.stamp
+$(LAYOUT_DIR)/%.v.stamp: FORCE | $(LAYOUT_DIR)/%.odb
+	$(call stamp,$@,,$(LAYOUT_DIR)/$*.odb)
+
+$(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.v.stamp
+	$(call write_netlist,$(LAYOUT_DIR)/$*.odb)
+
+# the project's own checks
+-include tests/checks.mk
+
+# test vectors from the reference model
+.PHONY: cases
+cases: $(BUILD)/cases.done
+$(BUILD)/cases.done.stamp: FORCE
+	$(call stamp,$@,,$(wildcard model/*.py))
+$(BUILD)/cases.done: $(BUILD)/cases.done.stamp
+	python3 model/gen_cases.py
+	touch $@
+
+# equivalence of the last netlist of the flow with the RTL
+TILE_FLOW_NETLIST ?= $(TILE_DIR)/2_place.v
+TOP_FLOW_NETLIST ?= $(TOP_NETLIST)
+
+.PHONY: equiv equiv-tile equiv-top
+equiv: equiv-tile equiv-top
+
+equiv-tile: $(TILE_FLOW_NETLIST)
+	$(call prove,$(TILE),$(BUILD)/$(TILE)/equiv,$(TILE_FLOW_NETLIST),$(TILE_SYNTH)/stages,$(addprefix $(TILE_SYNTH)/src/,$(TILE_SOURCES)),clk,,$(TILE_PARAMETERS))
+
+equiv-top: $(TOP_FLOW_NETLIST)
+	$(call prove,$(TOP),$(BUILD)/$(TOP)/equiv,$(TOP_FLOW_NETLIST),$(TOP_SYNTH)/stages,$(addprefix $(TOP_SYNTH)/src/,$(TOP_SOURCES)),clk axi_clk,$(TILE),)
+
+# sign-off: each partial run gets a folder of its own. The top's mutants wait
+# until its bench runs are short enough to be repeated for each mutant.
+TILE_BENCH_CHECKS ?= lock,design,bench,mutants
+TOP_BENCH_CHECKS ?= lock,design,bench
+
+.PHONY: bench bench-tile bench-top
+bench: bench-tile bench-top
+bench-tile:
+	signoff run -j $(THREADS) signoff/$(TILE).toml --only $(TILE_BENCH_CHECKS) --out $(BUILD)/$(TILE)/bench
+bench-top:
+	signoff run -j $(THREADS) signoff/$(TOP).toml --only $(TOP_BENCH_CHECKS) --out $(BUILD)/$(TOP)/bench
+
+# the tile is judged on its placed layout, the top on its netlist
+TILE_EARLY ?= $(TILE_DIR)/2_place.def
+TOP_EARLY ?= $(TOP_NETLIST)
+
+.PHONY: early early-tile early-top
+early: early-tile early-top
+early-tile: $(TILE_EARLY)
+	signoff run -j $(THREADS) signoff/$(TILE).toml --early $(TILE_EARLY) --out $(BUILD)/$(TILE)/early
+early-top: $(TOP_EARLY)
+	signoff run -j $(THREADS) signoff/$(TOP).toml --early $(TOP_EARLY) --out $(BUILD)/$(TOP)/early
+
+# legal placement, macros and supplies of the placed tile
+.PHONY: placed-tile
+placed-tile: $(TILE_DIR)/2_place.def
+	signoff run -j $(THREADS) signoff/$(TILE).toml --only placement,macros,grid -D stage=2_place --out $(BUILD)/$(TILE)/placed
+
+.PHONY: validate
+validate:
+	signoff validate signoff/$(TILE).toml
+	signoff validate signoff/$(TOP).toml
+
+# continuous integration: the benches and the layout steps run side by side,
+# each lane in its own log, and every step runs whatever failed before it
+CI_BENCH_STEPS ?= bench-tile bench-top
+CI_LAYOUT_STEPS ?= validate tile-place placed-tile equiv-tile early
+CI_DIR := $(BUILD)/ci
+
+.PHONY: ci ci-lane
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) --no-print-directory ci-lane STEPS='$(CI_BENCH_STEPS)' > $(CI_DIR)/bench.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-lane STEPS='$(CI_LAYOUT_STEPS)' > $(CI_DIR)/layout.log 2>&1; \
+	wait
+	@cat $(CI_DIR)/bench.log $(CI_DIR)/layout.log
+	@passed=$$(grep -c '^ci step passed' $(CI_DIR)/*.log | awk -F: '{n += $$2} END {print n}'); \
+	failed=$$(grep -c '^ci step failed' $(CI_DIR)/*.log | awk -F: '{n += $$2} END {print n}'); \
+	grep -h '^ci step failed' $(CI_DIR)/*.log || true; \
+	echo "ci: $$passed passed, $$failed failed" | tee $(CI_DIR)/summary.txt; \
+	test $$failed -eq 0
+
+ci-lane:
+	@for step in $(STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) -k --no-print-directory $$step; then \
+			echo "ci step passed: $$step"; \
+		else \
+			echo "ci step failed: $$step"; \
+		fi; \
+	done
+
+# views for integration
+TILE_FINAL ?= $(TILE_DIR)/5_eco
+TOP_FINAL ?= $(TOP_DIR)/5_eco
+TILE_GDS ?= $(TILE_DIR)/$(TILE).gds
+TOP_GDS ?= $(TOP_DIR)/$(TOP).gds
+TOP_LEF ?= $(TOP_DIR)/$(TOP).lef
+TOP_LIBS ?= $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/$(TOP)_$(corner).lib)
+TOP_SPEF ?= $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/$(TOP)_$(corner).spef)
+HANDOFF := $(BUILD)/handoff
+
+.PHONY: gds lef liberty netlist spef sdc handoff
+gds: $(TILE_GDS) $(TOP_GDS)
+lef: $(TILE_DIR)/$(TILE).lef $(TOP_LEF)
+liberty: $(TILE_VIEWS) $(TOP_LIBS)
+netlist: $(TILE_FINAL).v $(TOP_FINAL).v
+spef: $(TOP_SPEF)
+sdc: $(foreach mode,func shift,constraints/$(TOP).$(mode).sdc)
+
+handoff: gds lef liberty netlist spef sdc
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(TOP_GDS) $(TOP_LEF) $(TOP_LIBS) $(TOP_SPEF) $(HANDOFF)
+	cp $(TOP_FINAL).v $(HANDOFF)/$(TOP).v
+	cp $(foreach mode,func shift,constraints/$(TOP).$(mode).sdc) $(HANDOFF)
+	cp $(TILE_GDS) $(TILE_DIR)/$(TILE).lef $(TILE_VIEWS) $(HANDOFF)
+
+# full sign-off from a clean checkout
+OWN_CHECKS ?= layout-check check-reset-x check-reset-random check-scan
+
+.PHONY: signoff
+signoff:
+	$(MAKE) synth
+	$(MAKE) gds netlist
+	signoff run -j $(THREADS) signoff/$(TILE).toml
+	signoff run -j $(THREADS) signoff/$(TOP).toml
+	$(MAKE) $(OWN_CHECKS)
+
+.PHONY: clean
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS)) $(LAYOUT_DIR) $(HANDOFF) $(BUILD)/cases.done $(BUILD)/cases.done.stamp
