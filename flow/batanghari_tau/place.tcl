@@ -58,6 +58,9 @@ puts "place: $moved cells moved next to tile pins"
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# the stitch adds port buffers and latches, which need their supplies
+global_connect
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -75,6 +78,7 @@ report_stage 2_place
 report_checks -path_delay max -group_path_count 5 > [stage_path 2_place.setup.rpt]
 report_checks -path_delay min -group_path_count 5 > [stage_path 2_place.hold.rpt]
 report_design_area
+global_connect
 save_stage 2_place
 
 # SRAM nets: pin access, then a trial global route of the placed strip

@@ -8,6 +8,9 @@ global_placement -timing_driven -density $density
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 
+# the stitch adds port buffers and latches, which need their supplies
+global_connect
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -20,4 +23,5 @@ report_group_slack claim_arbiter {u_*claim_arbiter*} [stage_path 2_place.summary
 report_checks -path_delay max -group_path_count 5 > [stage_path 2_place.setup.rpt]
 report_checks -path_delay min -group_path_count 5 > [stage_path 2_place.hold.rpt]
 report_design_area
+global_connect
 save_stage 2_place
