@@ -138,10 +138,9 @@ equiv-tile: $(TILE_FLOW_NETLIST)
 equiv-top: $(TOP_FLOW_NETLIST)
 	$(call prove,$(TOP),$(BUILD)/$(TOP)/equiv,$(TOP_FLOW_NETLIST),$(TOP_SYNTH)/stages,$(addprefix $(TOP_SYNTH)/src/,$(TOP_SOURCES)),clk axi_clk,$(TILE),)
 
-# sign-off: each partial run gets a folder of its own. The top's mutants wait
-# until its bench runs are short enough to be repeated for each mutant.
+# sign-off: each partial run gets a folder of its own
 TILE_BENCH_CHECKS ?= lock,design,bench,mutants
-TOP_BENCH_CHECKS ?= lock,design,bench
+TOP_BENCH_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: bench bench-tile bench-top
 bench: bench-tile bench-top
@@ -171,20 +170,27 @@ validate:
 	signoff validate signoff/$(TILE).toml
 	signoff validate signoff/$(TOP).toml
 
-# continuous integration: the benches and the layout steps run side by side,
-# each lane in its own log, and every step runs whatever failed before it
-CI_BENCH_STEPS ?= bench-tile bench-top
-CI_LAYOUT_STEPS ?= validate tile-place placed-tile equiv-tile early
+# floorplan and scan targets of the placed tile
+.PHONY: layout-check-tile
+layout-check-tile: $(TILE_DIR)/2_place.odb
+	$(PYTHON) flow/check_floorplan.py --level $(TILE) --results $(TILE_DIR) --stage 2_place
+
+# continuous integration: three lanes side by side, each in its own log, and
+# every step runs whatever failed before it
+CI_TOP_STEPS ?= bench-top
+CI_BENCH_STEPS ?= bench-tile
+CI_LAYOUT_STEPS ?= validate tile-place placed-tile layout-check-tile equiv-tile early
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-lane
 ci:
 	@rm -rf $(CI_DIR)
 	@mkdir -p $(CI_DIR)
-	@$(MAKE) --no-print-directory ci-lane STEPS='$(CI_BENCH_STEPS)' > $(CI_DIR)/bench.log 2>&1 & \
+	@$(MAKE) --no-print-directory ci-lane STEPS='$(CI_TOP_STEPS)' > $(CI_DIR)/top.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-lane STEPS='$(CI_BENCH_STEPS)' > $(CI_DIR)/bench.log 2>&1 & \
 	$(MAKE) --no-print-directory ci-lane STEPS='$(CI_LAYOUT_STEPS)' > $(CI_DIR)/layout.log 2>&1; \
 	wait
-	@cat $(CI_DIR)/bench.log $(CI_DIR)/layout.log
+	@cat $(CI_DIR)/top.log $(CI_DIR)/bench.log $(CI_DIR)/layout.log
 	@passed=$$(grep -c '^ci step passed' $(CI_DIR)/*.log | awk -F: '{n += $$2} END {print n}'); \
 	failed=$$(grep -c '^ci step failed' $(CI_DIR)/*.log | awk -F: '{n += $$2} END {print n}'); \
 	grep -h '^ci step failed' $(CI_DIR)/*.log || true; \
