@@ -56,14 +56,16 @@ are recorded under ``runs/``. A later review of the plan added B1.
      - A cut event takes its turn as an empty region-event; after
        ``rst_n`` an ingress in mid-event drops words up to that event's
        ``last``; the regionizer restarts all streams at one crossing.
-     - ``top:overflow``, ``top:resets``
+     - ``top:overflow``, ``top:cut_regions``, ``top:resets``,
+       ``top:reset_axi``
    * - R5
      - After a write and a core reset with no traffic, tile copies
        behind clock gates keep the written value while the register
        file reads the default.
      - medium
      - Every clock gate's enable is ORed with its domain's reset.
-     - ``tile:reset``, ``top:resets``, the four-state reset simulation
+     - ``tile:reset``, ``top:resets``, ``make check-reset-x`` (four-state
+       reset simulation) and ``make check-reset-random``
    * - R6
      - A mass-window write reaches tile 0 and tile 7 two cycles apart,
        so one event is classified under both settings.
@@ -103,22 +105,25 @@ are recorded under ``runs/``. A later review of the plan added B1.
      - medium
      - Hadron-pair terms once an event for the band of the seed list,
        one seed-strip unit a strip, masses as sums of kept terms.
-     - cells by unit at the first synthesis (runs/)
+     - cells by unit at the first synthesis (``runs/synthesis-1.rst``):
+       the tile is 49,985 cells at four strips, still 1.9 times the
+       estimate, and the top's own logic 43,122
    * - R11
      - The SRAM's supplies are M4 stripes only, which a grid of M7 to
        M9 reaches nowhere.
      - medium
      - M1/M2 rails and M5/M6 straps in the top's logic areas, M6 straps
        over each SRAM joined to its M4 stripes by stacked vias.
-     - the top's grid check and sign-off ``macros`` at the first top
-       placement
+     - ``check_power_grid`` on VDD and VSS at the first top floorplan
+       (passed); sign-off ``macros`` not yet run at the top
    * - R12
      - Not shown to fail: the rotated SRAM's M4 pins run against M4's
        preferred direction.
      - risk
-     - None yet; upright SRAMs under wider tiles are the fallback.
-     - pin access and global route of all SRAM nets at the first top
-       placement (runs/)
+     - Flat SRAMs left 1,720 pins without access, so the fallback was
+       taken: upright SRAMs at the west end of each column.
+     - ``runs/sram-orientation.rst`` (every SRAM pin reached, 1,720 nets
+       routed globally with no overflow)
    * - R13
      - Partial words on the wrong parity at ``last`` give a read five
        cycles after the last word, so the ingress share of the latency
@@ -126,7 +131,7 @@ are recorded under ``runs/``. A later review of the plan added B1.
      - low
      - Shares of at most 10, 57, 6 and 11 cycles (84), planned 8, 53, 5
        and 11 (77).
-     - ``tile:latency``, ``top:latency`` (latency figures)
+     - ``tile:latency`` (57 cycles), ``top:latency`` (80 cycles)
    * - B1
      - A three-prong tau with hadron A (40 GeV) just inside region 0
        and B (30 GeV) and C (20 GeV) just inside region 1: tile 0 seeds
