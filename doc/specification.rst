@@ -522,17 +522,49 @@ The block is a strip between the regionizer (south edge) and the global
 trigger (north edge), with clock, resets, AXI4-Lite and scan on the west
 edge. West to east it holds a west column (clock and reset entry, the
 register block, scan ports) and eight region columns. Each column holds
-its SRAM lying flat along the south core edge, rotated so that its M4
-pins face north, the ingress and feeder logic in a band just north of
-the SRAM, and the tile above the band. The merge tree, the configuration
-bus and the tau outputs are in a north band. Channels between tiles are
-at most 12 um wide and carry the border lanes, scan hand-offs and the
-top's supplies.
+its SRAM standing upright at the column's west end with its M4 pins
+facing the column's logic, the ingress and feeder logic beside it in the
+south band, and the tile above the band. The merge tree, the
+configuration bus and the tau outputs are in a north band. Channels
+between tiles are at most 12 um wide and carry the border lanes, scan
+hand-offs and the top's supplies.
 
-First sizes, to be replaced by the synthesized areas: a tile of about
-4,400 um² of cells at 58% starting utilization needs 7,600 um², about
-80 by 95 um; eight tiles with 10 um channels and a 20 um west column make
-the die about 735 by 135 um, an aspect ratio of 5.4.
+The SRAMs were first planned lying flat along the south edge with their
+pins facing north. In that orientation the pins lie inside the macro's
+M4 obstruction and across the M4 tracks, and 1,720 of them had no access
+point, so the upright orientation is used.
+
+Sizes
+-----
+
+The outline follows from the synthesized areas. The tile's 49,985 cells
+take 7,214 um² at four strips, and at 58% starting utilization need
+about 12,440 um². Its width is chosen so that the strip comes out near
+5.7:1, which gives a tile of 130.0 by 99.6 um (57.9% at the floorplan,
+64.8% once placed, with scan flops and repair buffers). Eight tiles with
+channels of 9.9 to 10.5 um, a west column of about 25 um and the 84 um
+SRAM band give a die of 1142.4 by 199.8 um, an aspect ratio of 5.7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Synthesized cells
+     - Largest units
+   * - tile
+     - 26,000
+     - 49,985
+     - classifier 29,278 (isolation 7,870, pair terms 6,870, hypotheses
+       6,637, ranking 3,339), store 12,059, strip builder 4,132
+   * - top, own logic
+     - 16,000
+     - 43,609
+     - eight region columns of 3,970 (write queue 1,262, count table
+       911), merge 6,856, register block 3,218
+
+Both levels are about twice their estimates. Four strips, the smallest
+count allowed, is the count nearest the tile's estimate.
 
 Tiles route signals and supplies on M1 to M6. The top routes signals on
 M1 to M7; M8 and M9 carry only supplies. The top's grid has M1/M2 rails
