@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report.tcl]
 
 load_stage 2_place $::env(SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -22,6 +23,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage 3_clock
+report_corners 3_clock
 report_group_slack claim_arbiter {u_*claim_arbiter*} [stage_path 3_clock.summary]
 report_clock_skew > [stage_path 3_clock.skew.rpt]
 report_checks -path_delay max -group_path_count 5 > [stage_path 3_clock.setup.rpt]

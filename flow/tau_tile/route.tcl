@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report.tcl]
 
 load_stage 3_clock $::env(SDC)
 set ::clock_tree_built 1
@@ -23,8 +24,9 @@ check_placement -verbose
 # saved ahead of extraction, which drops the router's patches
 save_stage 4_route
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extracted 4_route
 report_stage 4_route
+report_corners 4_route
 report_group_slack claim_arbiter {u_*claim_arbiter*} [stage_path 4_route.summary]
 report_checks -path_delay max -group_path_count 5 > [stage_path 4_route.setup.rpt]
 report_checks -path_delay min -group_path_count 5 > [stage_path 4_route.hold.rpt]

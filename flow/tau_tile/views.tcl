@@ -18,8 +18,9 @@ rename set_driving_cell_from_sdc set_driving_cell
 if {$has_tree} {
   set_propagated_clock [all_clocks]
 }
+# a routed stage leaves its extraction as a SPEF
 if {$routed} {
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  read_spef [stage_path $stage.spef]
 } else {
   estimate_parasitics -placement
 }
