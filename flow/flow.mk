@@ -39,8 +39,8 @@ define run_stage
 endef
 
 .PHONY: FORCE layout-tile layout-top layout-tile-views layout-images layout-check \
-        tile-floorplan tile-place tile-clock tile-route tile-eco \
-        top-floorplan top-place top-clock top-route top-eco
+        tile-floorplan tile-place tile-clock tile-route tile-eco tile-gds \
+        top-floorplan top-place top-clock top-route top-eco top-gds
 FORCE:
 
 # tile
@@ -58,13 +58,13 @@ $(TILE_DIR)/2_place.odb: flow/tau_tile/place.tcl flow/tau_tile/scan_stitch.tcl $
     $(TILE_DIR)/1_floorplan.odb $(TILE_SDC) FORCE
 	$(call run_stage,flow/tau_tile/place.tcl,$(TILE_ENV))
 
-$(TILE_DIR)/3_clock.odb: flow/tau_tile/clock.tcl $(TILE_SETUP) $(TILE_DIR)/2_place.odb $(TILE_SDC) FORCE
+$(TILE_DIR)/3_clock.odb: flow/tau_tile/clock.tcl flow/tau_tile/report.tcl $(TILE_SETUP) $(TILE_DIR)/2_place.odb $(TILE_SDC) FORCE
 	$(call run_stage,flow/tau_tile/clock.tcl,$(TILE_ENV))
 
-$(TILE_DIR)/4_route.odb: flow/tau_tile/route.tcl $(TILE_SETUP) $(TILE_DIR)/3_clock.odb $(TILE_SDC) FORCE
+$(TILE_DIR)/4_route.odb: flow/tau_tile/route.tcl flow/tau_tile/report.tcl $(TILE_SETUP) $(TILE_DIR)/3_clock.odb $(TILE_SDC) FORCE
 	$(call run_stage,flow/tau_tile/route.tcl,$(TILE_ENV))
 
-$(TILE_DIR)/5_eco.odb: flow/tau_tile/eco.tcl $(TILE_SETUP) $(TILE_DIR)/4_route.odb $(TILE_SDC) FORCE
+$(TILE_DIR)/5_eco.odb: flow/tau_tile/eco.tcl flow/tau_tile/report.tcl $(TILE_SETUP) $(TILE_DIR)/4_route.odb $(TILE_SDC) FORCE
 	$(call run_stage,flow/tau_tile/eco.tcl,$(TILE_ENV))
 
 # tile views for the top, each Liberty corner in a session of its own
@@ -76,6 +76,39 @@ $(TILE_DIR)/tau_tile.lef: flow/tau_tile/abstract.tcl $(TILE_SETUP) $(TILE_DIR)/$
 
 $(TILE_DIR)/tau_tile_%.lib: flow/tau_tile/views.tcl $(TILE_SETUP) $(TILE_DIR)/$(TILE_VIEW_STAGE).odb $(TILE_SDC) FORCE
 	$(call run_stage,flow/tau_tile/views.tcl,$(TILE_ENV) ABSTRACT_STAGE=$(TILE_VIEW_STAGE) CORNERS=$*)
+
+# tile GDS: the final DEF with the kit's cells as instances
+TILE_FINAL ?= $(TILE_DIR)/5_eco
+TILE_GDS   ?= $(TILE_DIR)/tau_tile.gds
+KLAYOUT    ?= klayout
+GDS_LYT    := $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS   := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY ?=
+
+tile-gds: $(TILE_GDS)
+
+$(TILE_GDS): flow/stream_gds.py $(TILE_FINAL).odb $(GDS_LYT) $(GDS_LEFS) $(CELL_GDS) FORCE
+	$(call run_stream,tau_tile,$(TILE_FINAL).def)
+
+# $(call run_stream,design,def[,lefs,allow_empty,blocks]), stamped like a
+# stage, the DEF included; the optional lists come on top of the kit's
+define run_stream
+	@mkdir -p $(@D)
+	@stamp="$$( (echo '$(1) $(GDS_ALLOW_EMPTY) $(3) $(4) $(5)'; cat $(2) $(filter-out FORCE,$^)) | sha256sum | cut -c1-64)"; \
+	if [ -f $@ ] && [ "$$stamp" = "$$(cat $@.sha256 2>/dev/null)" ]; then \
+	  echo "layout: $@ is current"; \
+	else \
+	  echo "layout: $@"; rm -f $@.sha256; \
+	  $(KLAYOUT) -zz -r flow/stream_gds.py -rd design=$(1) -rd def_file=$(2) -rd out=$@ \
+	    -rd lyt=$(GDS_LYT) -rd lefs='$(strip $(GDS_LEFS) $(3))' -rd cell_gds='$(CELL_GDS)' \
+	    -rd allow_empty='$(strip $(GDS_ALLOW_EMPTY) $(4))' -rd blocks='$(5)' > $@.log 2>&1 \
+	    || { tail -25 $@.log; rm -f $@; exit 1; }; \
+	  grep '^stream:' $@.log; \
+	  echo "$$stamp" > $@.sha256; \
+	fi
+endef
 
 # top
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
@@ -92,17 +125,29 @@ $(TOP_DIR)/2_place.odb: flow/batanghari_tau/place.tcl flow/batanghari_tau/scan_s
     $(TOP_DIR)/1_floorplan.odb $(TOP_SDC) $(TILE_VIEWS) FORCE
 	$(call run_stage,flow/batanghari_tau/place.tcl,$(TOP_ENV))
 
-$(TOP_DIR)/3_clock.odb: flow/batanghari_tau/clock.tcl $(TOP_SETUP) $(TOP_DIR)/2_place.odb $(TOP_SDC) \
+$(TOP_DIR)/3_clock.odb: flow/batanghari_tau/clock.tcl flow/batanghari_tau/report.tcl $(TOP_SETUP) $(TOP_DIR)/2_place.odb $(TOP_SDC) \
     $(TILE_VIEWS) FORCE
 	$(call run_stage,flow/batanghari_tau/clock.tcl,$(TOP_ENV))
 
-$(TOP_DIR)/4_route.odb: flow/batanghari_tau/route.tcl $(TOP_SETUP) $(TOP_DIR)/3_clock.odb $(TOP_SDC) \
+$(TOP_DIR)/4_route.odb: flow/batanghari_tau/route.tcl flow/batanghari_tau/report.tcl $(TOP_SETUP) $(TOP_DIR)/3_clock.odb $(TOP_SDC) \
     $(TILE_VIEWS) FORCE
 	$(call run_stage,flow/batanghari_tau/route.tcl,$(TOP_ENV))
 
-$(TOP_DIR)/5_eco.odb: flow/batanghari_tau/eco.tcl $(TOP_SETUP) $(TOP_DIR)/4_route.odb $(TOP_SDC) \
+$(TOP_DIR)/5_eco.odb: flow/batanghari_tau/eco.tcl flow/batanghari_tau/report.tcl $(TOP_SETUP) $(TOP_DIR)/4_route.odb $(TOP_SDC) \
     $(TILE_VIEWS) FORCE
 	$(call run_stage,flow/batanghari_tau/eco.tcl,$(TOP_ENV))
+
+# top GDS: the tiles come from their own GDS, and the SRAM, for which the
+# kit has no layout, stays an empty cell
+TOP_FINAL ?= $(TOP_DIR)/5_eco
+TOP_GDS   ?= $(TOP_DIR)/batanghari_tau.gds
+TOP_GDS_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_DIR)/tau_tile.lef
+TOP_GDS_ALLOW_EMPTY ?= fakeram_256x128
+
+top-gds: $(TOP_GDS)
+
+$(TOP_GDS): flow/stream_gds.py $(TOP_FINAL).odb $(GDS_LYT) $(GDS_LEFS) $(TOP_GDS_LEFS) $(CELL_GDS) $(TILE_GDS) FORCE
+	$(call run_stream,batanghari_tau,$(TOP_FINAL).def,$(TOP_GDS_LEFS),$(TOP_GDS_ALLOW_EMPTY),$(TILE_GDS))
 
 layout-tile: tile-place layout-tile-views
 layout-top: top-place

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] report.tcl]
 
 load_stage 4_route $::env(SDC)
 set ::clock_tree_built 1
@@ -6,16 +7,30 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# repair on extracted wires, then route what moved
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# repair on the wires that the route stage extracted
+foreach corner [flow_corners] {
+  read_spef -corner $corner [stage_path 4_route.spef]
+}
+
+# the fillers take every free site, so they come out while hold buffers go in
+remove_fillers
 global_route -start_incremental
 repair_timing -setup_margin 10 -hold_margin 10
+# the scan_in lockup latches again, as in the clock stage
+repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc [stage_path 5_eco.drc.rpt]
+detailed_route -output_drc [stage_path 5_eco.drc.rpt] -droute_end_iter 30
+check_antennas -report_file [stage_path 5_eco.antenna.rpt]
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
+check_placement -verbose
 
 save_stage 5_eco
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_extracted 5_eco
 report_stage 5_eco
+report_corners 5_eco
+report_clock_figures 5_eco
+report_checks -path_delay max -group_path_count 5 > [stage_path 5_eco.setup.rpt]
+report_checks -path_delay min -group_path_count 5 > [stage_path 5_eco.hold.rpt]
