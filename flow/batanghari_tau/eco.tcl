@@ -15,6 +15,27 @@ foreach corner [flow_corners] {
 # the fillers take every free site, so they come out while hold buffers go in
 remove_fillers
 global_route -start_incremental
+
+# inputs that reach logic with no buffer between, as some AXI ports do, get
+# a buffer next to their pin
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} { continue }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+  }
+  if {!$bare} { continue }
+  lassign [$bterm getFirstPinLocation] found x y
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -location [list [expr {$x / double($unit) + 2.0}] [expr {$y / double($unit)}]] \
+    -buffer_name port_buffer -net_name port_buffer
+  incr buffered
+}
+puts "eco: $buffered input ports buffered"
 repair_timing -setup_margin 10 -hold_margin 10
 # the scan_in lockup latches again, as in the clock stage
 repair_timing -hold -hold_margin 10 -allow_setup_violations
