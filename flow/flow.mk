@@ -9,7 +9,7 @@ TOP_NETLIST   ?= build/batanghari_tau/synth/batanghari_tau.v
 TOP_SDC       ?= constraints/batanghari_tau.flow.sdc
 
 # the top is laid out against the tile's views from this stage
-TILE_VIEW_STAGE ?= 2_place
+TILE_VIEW_STAGE ?= 5_eco
 VIEW_CORNERS    ?= ss tt ff
 
 TILE_DIR := $(LAYOUT_DIR)/tau_tile
