@@ -100,3 +100,40 @@ cells.
      - 
      - 
      - 
+   * - tile-route-1
+     - tile
+     - clock tree, route, ECO (extracted, SS and FF)
+     - +38.6
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0 router violations
+     - 8,361.7
+     - ``tile-signoff-1.rst``
+   * - tile-signoff-1
+     - tile
+     - whole sign-off, SIGNOFF PASS (recorded run)
+     - +43.2
+     - 0
+     - +10.6 (FF)
+     - 
+     - 0 (36 of 140 windows)
+     - 8,361.7
+     - ``tile-signoff-1.rst``, ``excerpts/tau_tile.signoff.txt``
+   * - top-route-1
+     - top
+     - clock tree, route, ECO, merged GDS (extracted, SS and FF)
+     - -121.9 (16 scan-input paths only)
+     - -1,469.5
+     - +12.0 (FF)
+     - 0
+     - 0 router violations
+     - 
+     - ``top-clock-route-1.rst``
+
+The project's own checks were run on the same state: the scan shift
+simulation passes through all 16 chains of the tile (666 cycles) and of
+the top (5,471 cycles) on their placed netlists, the four-state reset
+simulation passes at both levels (no control output unknown after
+reset), and the random-start reset runs pass on four seeds at each level.
+CI (``.ci/run``) passed with 8 steps in 1,623 s.
