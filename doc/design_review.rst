@@ -89,8 +89,9 @@ are recorded under ``runs/``. A later review of the plan added B1.
      - medium
      - An unloaded spine to the middle of the strip, then a balanced
        tree to the columns.
-     - the top's clock tree report and sign-off ``clocks`` (not yet
-       run)
+     - the top's clock tree report (``runs/top-clock-route-1.rst``:
+       every port register within 25 ps of its clock's mean at SS and
+       FF); sign-off ``clocks`` not yet run to the end
    * - R9
      - Hold inside a tile reads 4 to 6 ps worse flat than alone, and
        views with the stock driving cell read boundary hold 23 ps
@@ -114,8 +115,9 @@ are recorded under ``runs/``. A later review of the plan added B1.
      - medium
      - M1/M2 rails and M5/M6 straps in the top's logic areas, M6 straps
        over each SRAM joined to its M4 stripes by stacked vias.
-     - ``check_power_grid`` on VDD and VSS at the first top floorplan
-       (passed); sign-off ``macros`` not yet run at the top
+     - ``check_power_grid`` on VDD and VSS at the first top floorplan,
+       and sign-off ``grid`` and ``macros`` on the routed top (both
+       passed, ``runs/top-signoff-partial-1.rst``)
    * - R12
      - Not shown to fail: the rotated SRAM's M4 pins run against M4's
        preferred direction.
