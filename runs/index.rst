@@ -136,4 +136,5 @@ simulation passes through all 16 chains of the tile (666 cycles) and of
 the top (5,471 cycles) on their placed netlists, the four-state reset
 simulation passes at both levels (no control output unknown after
 reset), and the random-start reset runs pass on four seeds at each level.
-CI (``.ci/run``) passed with 8 steps in 1,623 s.
+CI (``.ci/run``) passed with 8 steps in 1,623 s, and again on commit
+56285a8 in 1,579 s.
