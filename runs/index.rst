@@ -138,3 +138,7 @@ simulation passes at both levels (no control output unknown after
 reset), and the random-start reset runs pass on four seeds at each level.
 CI (``.ci/run``) passed with 8 steps in 1,623 s, and again on commit
 56285a8 in 1,579 s.
+
+A partial sign-off run of the routed top passed size, placement, grid,
+macros, routing and levels, and failed structure on bits that the
+specification leaves unused (``top-signoff-partial-1.rst``).

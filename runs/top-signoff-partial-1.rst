@@ -18,6 +18,9 @@ tens of minutes.
    PASS  placement    4 of 4 items passed, 512 s
    PASS  grid         7 of 7 items passed, 1591 s
    PASS  macros       11 of 11 items passed, 2332 s
+   PASS  routing      6 of 6 items passed, 2994 s
+   PASS  levels       1 of 1 items passed, 1 s
+   SIGNOFF FAIL batanghari_tau (not signed off): 7 passed; failed: structure; not run: ...
 
 The structure misses are bits that the specification defines as unused:
 bits 63:38 of every region word (208 inputs), address bits 1:0, write
@@ -28,6 +31,6 @@ and bits 63:52 of the tau word (12). They are now listed under
 has not been run again.
 
 ``grid`` and ``macros`` pass, so every SRAM and tile supply pin reaches
-the top's grid. ``routing`` and ``levels`` had not finished when this
-record was written, and no simulation, timing, power, IR or deck check
-was part of the run.
+the top's grid. ``routing`` finds no rule marker, open or short, and
+``levels`` accepts the tile's signed-off run on the same GDS and RTL. No
+simulation, timing, power, IR or deck check was part of the run.
