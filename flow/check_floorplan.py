@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import sys
@@ -8,9 +9,15 @@ CHAINS = 16
 SRAM = "fakeram_256x128"
 TILE = "tau_tile"
 
+# outline rules of the floorplan scripts
+START_UTILIZATION = 58.0
+MARGIN = 1.08
+STRIP = {"west_column": 20.0, "channel": 10.0, "feeder_gap": 6.0, "north_band": 8.0}
+
 TARGETS = {
     "tau_tile": {
         "utilization": (55.0, 70.0),
+        "slvt_max": 28.0,
         "strip_aspect": (5.0, 6.0),
         "top_signal_layer": 6,
         "top_supply_layer": 6,
@@ -27,6 +34,7 @@ TARGETS = {
     },
     "batanghari_tau": {
         "utilization": (30.0, 75.0),
+        "slvt_max": 28.0,
         "aspect": (5.0, 6.0),
         "top_signal_layer": 7,
         "top_supply_layer": 9,
@@ -84,6 +92,39 @@ def read_lef_sizes(paths):
                 elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
                     macro = None
     return sizes, pins
+
+
+def read_lef_classes(paths):
+    classes = {}
+    for path in paths:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.replace(";", " ").split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    macro = words[1]
+                elif macro and words[0] == "CLASS" and macro not in classes:
+                    classes[macro] = " ".join(words[1:])
+                elif macro and words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = None
+    return classes
+
+
+def read_synth_area(path):
+    with open(path) as summary:
+        header = summary.readline().split()
+        if "area_um2" not in header:
+            return None
+        for line in summary:
+            words = line.split()
+            if words and words[0] == "total" and len(words) == len(header):
+                try:
+                    return float(words[header.index("area_um2")])
+                except ValueError:
+                    return None
+    return None
 
 
 def statements(text, section):
@@ -234,6 +275,33 @@ def check_utilization(checks, design, sizes, target):
     checks.check(low <= value <= high, "utilization", f"{value:.1f}% of the core (target {low:.0f} to {high:.0f}%)")
 
 
+def check_slvt(checks, design, classes, limit):
+    counted, slvt, left_out = 0, 0, 0
+    unknown = set()
+    for comp in design["components"].values():
+        kind = classes.get(comp["master"])
+        if kind is None:
+            unknown.add(comp["master"])
+        elif kind.startswith("BLOCK") or kind in ("CORE SPACER", "CORE WELLTAP"):
+            left_out += 1
+        else:
+            counted += 1
+            slvt += comp["master"].endswith("_SL")
+    if unknown:
+        names = sorted(unknown)
+        checks.check(False, "SLVT share", f"no LEF class for {', '.join(names[:3])}"
+                     + (f" and {len(names) - 3} more masters" if len(names) > 3 else ""))
+        return
+    if not counted:
+        checks.check(False, "SLVT share",
+                     f"no standard cells counted ({left_out} fill, decap, tap and macro instances)")
+        return
+    share = 100.0 * slvt / counted
+    checks.check(share <= limit, "SLVT share",
+                 f"{slvt} SLVT of {counted} cells, {share:.1f}% (at most {limit:.0f}%); "
+                 f"{left_out} fill, decap, tap and macro instances left out")
+
+
 def check_strip_of_tile(checks, design, target):
     x1, y1, x2, y2 = design["die"]
     width, height = x2 - x1, y2 - y1
@@ -249,6 +317,75 @@ def check_aspect(checks, design, target):
     low, high = target
     checks.check(low <= aspect <= high, "aspect ratio",
                  f"die {x2 - x1:.2f} x {y2 - y1:.2f} um, {aspect:.2f}:1 (target {low:.2f} to {high:.2f})")
+
+
+def box_size(box):
+    return box[2] - box[0], box[3] - box[1]
+
+
+def snap_up(value, step):
+    return math.ceil(round(value / step, 6)) * step
+
+
+def note_outline(checks, design):
+    die_width, die_height = box_size(design["die"])
+    core_width, core_height = box_size(design["core"])
+    checks.note("outline", f"die {die_width:.3f} x {die_height:.3f} um ({die_width * die_height:.0f} um2), "
+                           f"core {core_width:.3f} x {core_height:.3f} um ({core_width * core_height:.0f} um2)")
+
+
+def note_tile_start(checks, cell_area, tile_core):
+    core_area = tile_core[0] * tile_core[1]
+    needed = cell_area / (START_UTILIZATION / 100.0)
+    checks.note("start utilization",
+                f"{cell_area:.1f} um2 of synthesized cells need {needed:.0f} um2 at {START_UTILIZATION:.0f}%; "
+                f"the tile core of {tile_core[0]:.3f} x {tile_core[1]:.3f} um ({core_area:.0f} um2) "
+                f"starts at {100.0 * cell_area / core_area:.1f}%")
+
+
+def note_top_die(checks, tile_die, sram_height, top_die=None):
+    column = tile_die[0] + STRIP["channel"]
+    core_width = snap_up(STRIP["west_column"] + 8 * column, 0.054)
+    core_height = snap_up(sram_height + STRIP["feeder_gap"] + tile_die[1] + STRIP["north_band"], 0.27)
+    width, height = core_width + 2 * MARGIN, core_height + 2 * MARGIN
+    detail = (f"{STRIP['west_column']:.0f} um west column (tile 0 half a channel further east) + "
+              f"8 x ({tile_die[0]:.3f} um tile + "
+              f"{STRIP['channel']:.0f} um channel) across, {sram_height:.3f} um SRAM band + "
+              f"{STRIP['feeder_gap']:.0f} um gap + {tile_die[1]:.3f} um tile + {STRIP['north_band']:.0f} um "
+              f"north band up, {MARGIN} um margins: die {width:.3f} x {height:.3f} um "
+              f"({width * height:.0f} um2, {width / height:.2f}:1)")
+    if top_die is not None:
+        top_width, top_height = box_size(top_die)
+        if abs(top_width - width) < 0.001 and abs(top_height - height) < 0.001:
+            detail += ", as laid out"
+        else:
+            detail += f", laid out {top_width:.3f} x {top_height:.3f} um"
+    checks.note("top die from tiles", detail)
+
+
+def report_outline(checks, design, sizes, level, summary):
+    if not design.get("core"):
+        checks.check(False, "outline", "no rows in the DEF")
+        return
+    note_outline(checks, design)
+    if level == TILE:
+        tile_die, tile_core = box_size(design["die"]), box_size(design["core"])
+    elif TILE in sizes:
+        tile_die = sizes[TILE]
+        tile_core = (tile_die[0] - 2 * MARGIN, tile_die[1] - 2 * MARGIN)
+    else:
+        checks.check(False, "outline", "no tile size without the tile LEF")
+        return
+
+    if not os.path.isfile(summary):
+        checks.check(False, "start utilization", f"no synthesis summary {summary}")
+    else:
+        cell_area = read_synth_area(summary)
+        if cell_area is None:
+            checks.check(False, "start utilization", f"no total area_um2 in {summary}")
+        else:
+            note_tile_start(checks, cell_area, tile_core)
+    note_top_die(checks, tile_die, sizes[SRAM][1], None if level == TILE else design["die"])
 
 
 def check_pins(checks, design, rules, columns=None):
@@ -341,7 +478,7 @@ def trace_chain(design, by_pin, start_port, end_port):
                         steps.append(("latch", inst, "Q"))
                     elif master == TILE and pin.startswith("scan_in"):
                         steps.append(("tile", inst, pin.replace("scan_in", "scan_out")))
-                    elif master.startswith(("BUF", "HB")) and pin == "A":
+                    elif master.startswith(("BUF", "HB", "INV")) and pin == "A":
                         out = by_pin.get((inst, "Y"))
                         if out and out not in visited:
                             following.append(out)
@@ -383,11 +520,14 @@ def check_chains(checks, design, level):
             for index, inst in visited:
                 if index == 0 or path[index - 1][0] != "latch":
                     problems.append(f"chain {k}: no lockup latch before {inst}")
+            first_tile = visited[0][0] if visited else len(path)
             last_tile = visited[-1][0] if visited else -1
-            if any(kind == "flop" for kind, _, _ in path[:last_tile]):
-                problems.append(f"chain {k}: top flops before the last tile")
+            if not any(kind == "flop" for kind, _, _ in path[:first_tile]):
+                problems.append(f"chain {k}: no top flop between scan_in and the first tile")
             if last_tile + 1 >= len(path) or path[last_tile + 1][0] != "latch":
                 problems.append(f"chain {k}: no lockup latch after the last tile")
+            if path and path[-1][0] != "flop":
+                problems.append(f"chain {k}: scan_out not driven by a top flop")
     missing = [f for f in flops if covered.get(f, 0) == 0]
     twice = [f for f, count in covered.items() if count > 1]
     if missing:
@@ -477,6 +617,8 @@ def main():
     parser.add_argument("--flow", default=os.path.dirname(os.path.abspath(__file__)))
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     parser.add_argument("--tile-lef", default=None)
+    parser.add_argument("--synth-summary", default=os.path.join("build", TILE, "synth", "summary.txt"),
+                        help="the tile's synthesis summary")
     args = parser.parse_args()
 
     target = TARGETS[args.level]
@@ -485,8 +627,13 @@ def main():
         "asap7sc7p5t_28_SL_1x_220121a.lef", f"{SRAM}.lef")]
     if args.tile_lef:
         lefs.append(args.tile_lef)
-    sizes, lef_pins = read_lef_sizes(lefs)
     def_file = args.def_file or os.path.join(args.results, f"{args.stage}.def")
+    missing = [path for path in lefs + [def_file] if not os.path.isfile(path)]
+    if missing:
+        print(f"floorplan check of {args.level}: FAIL (no {', '.join(missing)})")
+        return 1
+    sizes, lef_pins = read_lef_sizes(lefs)
+    classes = read_lef_classes(lefs)
     design = read_def(def_file)
 
     checks = Checks()
@@ -494,10 +641,12 @@ def main():
     unplaced = [n for n, c in design["components"].items() if c["status"] == "UNPLACED"]
     checks.check(not unplaced, "placed", f"{len(design['components'])} instances, {len(unplaced)} unplaced")
     check_utilization(checks, design, sizes, target["utilization"])
+    check_slvt(checks, design, classes, target["slvt_max"])
     if "aspect" in target:
         check_aspect(checks, design, target["aspect"])
     if "strip_aspect" in target:
         check_strip_of_tile(checks, design, target["strip_aspect"])
+    report_outline(checks, design, sizes, args.level, args.synth_summary)
     columns = None
     if args.level == "batanghari_tau":
         columns = check_top_macros(checks, design, sizes, lef_pins, target)

@@ -152,7 +152,7 @@ $(TOP_GDS): flow/stream_gds.py $(TOP_FINAL).odb $(GDS_LYT) $(GDS_LEFS) $(TOP_GDS
 layout-tile: tile-place layout-tile-views
 layout-top: top-place
 
-# pictures and the floorplan check, on the placed DEF of each level
+# pictures, on the placed DEF of each level
 IMAGE_STAGE ?= 2_place
 LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -177,7 +177,22 @@ define run_image
 	fi
 endef
 
-layout-check: $(TILE_DIR)/$(IMAGE_STAGE).odb $(TOP_DIR)/$(IMAGE_STAGE).odb
-	$(PYTHON) flow/check_floorplan.py --level tau_tile --results $(TILE_DIR) --stage $(IMAGE_STAGE)
-	$(PYTHON) flow/check_floorplan.py --level batanghari_tau --results $(TOP_DIR) --stage $(IMAGE_STAGE) \
-	  --tile-lef $(TILE_DIR)/tau_tile.lef
+# floorplan, scan and SLVT targets of each level's final stage
+# the rule only tests that its inputs exist, because a stage as a
+# prerequisite would rerun the layout after any change to the flow scripts
+CHECK_TILE_DEF     ?= $(TILE_FINAL).def
+CHECK_TOP_DEF      ?= $(TOP_FINAL).def
+CHECK_TILE_LEF     ?= $(TILE_DIR)/tau_tile.lef
+CHECK_TILE_SUMMARY ?= $(dir $(TILE_NETLIST))summary.txt
+CHECK_INPUTS = $(CHECK_TILE_DEF) $(CHECK_TOP_DEF) $(CHECK_TILE_LEF) $(CHECK_TILE_SUMMARY)
+
+layout-check:
+	@for file in $(CHECK_INPUTS); do \
+	  test -f $$file || { echo "check failed: no $$file"; exit 1; }; \
+	done
+	@status=0; \
+	$(PYTHON) flow/check_floorplan.py --level tau_tile --results $(TILE_DIR) --def $(CHECK_TILE_DEF) \
+	  --synth-summary $(CHECK_TILE_SUMMARY) || status=1; \
+	$(PYTHON) flow/check_floorplan.py --level batanghari_tau --results $(TOP_DIR) --def $(CHECK_TOP_DEF) \
+	  --synth-summary $(CHECK_TILE_SUMMARY) --tile-lef $(CHECK_TILE_LEF) || status=1; \
+	exit $$status
