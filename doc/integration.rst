@@ -72,8 +72,9 @@ Scan
 ====
 
 The block has 16 scan chains. Top chain ``k`` runs from ``scan_in[k]``
-through chain ``k`` of tiles 0 to 7 in order and then back west through
-the top's own segment, so that it ends next to ``scan_out[k]``. A lockup
-latch is placed at each tile hand-off. ``scan_in`` and ``scan_out`` are on
+through the top's ``axi_clk`` flip-flops of its band, then through chain
+``k`` of tiles 0 to 7 in order, and back west through the top's ``clk``
+flip-flops to ``scan_out[k]``. A lockup latch is placed at each tile
+hand-off and after tile 7. ``scan_in`` and ``scan_out`` are on
 the west edge. Chains are stitched by placement, so their lengths and
 order are given in the netlist that is delivered.

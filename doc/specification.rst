@@ -590,13 +590,24 @@ Scan
 
 Every flip-flop is a scan flip-flop, and clock gates take ``scan_en`` as
 their test enable. Each level has 16 chains, stitched by location. Top
-chain ``k`` enters at ``scan_in[k]``, runs through chain ``k`` of tiles 0
-to 7 in order, and then returns west through the top's own flip-flops of
-its band, first those on ``clk`` and then those on ``axi_clk``, each from
-east to west. A chain so ends next to its ``scan_out`` pin, which has the
-400 ps output budget in ``func`` as well. A lockup latch is placed at each
-tile hand-off, after tile 7 and between the two clock domains.
-``scan_en`` is a buffered net, never a scan flip-flop's output.
+chain ``k`` enters at ``scan_in[k]`` and first runs through the top's
+``axi_clk`` flip-flops of its band in the west column. It then runs
+through chain ``k`` of tiles 0 to 7 in order and returns west through the
+top's ``clk`` flip-flops of its band, from east to west, so that it ends
+next to its ``scan_out`` pin. A lockup latch is placed at each tile
+hand-off and after tile 7.
+
+The top's own segment is split around the tiles because both scan ports
+are on the west edge. The order with the whole segment ahead of the tiles
+leaves tile 7's last flip-flop driving ``scan_out`` over about 1,100 um of
+wire, which is a functional path with the 400 ps output budget of
+``func``. At placement it missed by 505 ps at SS (run top-place-4). The
+other order with a lockup latch as the first cell behind ``scan_in`` missed
+setup into tile 0 by up to 122 ps, because the latch leaves half a cycle
+after the hold padding that the input needs at the fast corner (run
+top-route-1). With a flip-flop first, that padding lies on a scan input,
+which ``func`` leaves untimed, and the way back from tile 7 is a string of
+short scan hops. ``scan_en`` is a buffered net, never a scan flip-flop's output.
 
 Partition budgets
 =================

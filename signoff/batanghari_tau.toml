@@ -40,7 +40,7 @@ reason = "scan flops replace the plain ones after the floorplan and the chains a
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "each chain passes a lockup latch where it leaves the axi_clk flops and where it enters a tile, which gives the next segment half a cycle of hold margin against the skew between the two trees"
+reason = "each chain passes a lockup latch where it enters a tile and where it leaves tile 7, which gives the next segment half a cycle of hold margin against the skew between the trees"
 
 [[allow]]
 what = "unread_input"

@@ -168,12 +168,6 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup_margin 10 -hold_margin 10
 
-# Hold into the lockup latches behind scan_in needs about 160 ps at the slow
-# corner, because the input's early reference meets the latch's late clock.
-# The repair weighs that against the latch's own setup slack of a few ps and
-# leaves it, although the latch may borrow up to 376 ps there, so these ends
-# are padded with setup misses allowed.
-repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement
 check_placement -verbose
 

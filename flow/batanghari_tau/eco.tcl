@@ -37,13 +37,12 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $buffered input ports buffered"
 repair_timing -setup_margin 10 -hold_margin 10
-# the scan_in lockup latches again, as in the clock stage
-repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement
 global_route -end_incremental
+filler_placement $fill_cells
+global_connect
 detailed_route -output_drc [stage_path 5_eco.drc.rpt] -droute_end_iter 30
 check_antennas -report_file [stage_path 5_eco.antenna.rpt]
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 

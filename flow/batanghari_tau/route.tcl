@@ -14,8 +14,6 @@ estimate_parasitics -global_routing
 report_stage 4_route_global
 report_corners 4_route_global
 repair_timing -setup_margin 10 -hold_margin 10
-# the scan_in lockup latches again, as in the clock stage
-repair_timing -hold -hold_margin 10 -allow_setup_violations
 detailed_placement
 global_route -verbose
 estimate_parasitics -global_routing
@@ -23,15 +21,12 @@ report_stage 4_route_repaired
 report_corners 4_route_repaired
 
 # Detailed routing starts only from global routes that are close to timing:
-# a miss of over 5% of the period is closed before routing, not after. The
-# paths from scan_in through the lockup latches into tile 0 are left out,
-# since they miss at this period once their hold is padded.
+# a miss of over 5% of the period is closed before routing, not after.
 set worst 0.0
 foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
-  if {[string match scan_lockup_tile0_*/* [get_full_name [get_property $end startpoint]]]} { continue }
   set worst [expr {min($worst, [get_property $end slack])}]
 }
-puts "route: worst setup slack at global route, the scan_in lockups aside, $worst ps"
+puts "route: worst setup slack at global route $worst ps"
 if {$worst < -0.05 * [get_property [lindex [get_clocks clk] 0] period]} {
   error "route: setup misses by $worst ps at global route"
 }
@@ -40,10 +35,13 @@ if {$worst < -0.05 * [get_property [lindex [get_clocks clk] 0] period]} {
 # and the diodes that repair would need are not in the library either
 check_antennas -report_file [stage_path 4_route.antenna.rpt]
 
-# detailed route and fill
+# Fill goes in before detailed routing, so that the router sees the decap
+# cells' M1. Wide decap cells first keep the top's fill to about a tenth of
+# the instances that the narrow fillers alone take.
+filler_placement $fill_cells
+global_connect
 detailed_route -output_drc [stage_path 4_route.drc.rpt] -droute_end_iter 30
 check_antennas -report_file [stage_path 4_route.antenna.rpt]
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement -verbose
 

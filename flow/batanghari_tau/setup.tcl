@@ -22,6 +22,10 @@ source $platform/liberty_suppressions.tcl
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*DC*}
 
+# fill, wide decap cells first
+set fill_cells {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
+  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
 # layers, M8 and M9 carry power only
 set signal_layers M2-M7
 set clock_layers M4-M7
