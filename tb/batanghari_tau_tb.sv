@@ -1255,6 +1255,15 @@ module batanghari_tau_tb;
       fail($sformatf("saw %0d tau words, expected %0d", seen_count, expected_count));
   endtask
 
+  // The design's assertions start once the first reset has reached every
+  // register. The reset pipelines to the tiles start from any value, so a
+  // tile runs a few cycles from its power-up state before its reset arrives.
+  initial begin
+    $assertoff;
+    repeat (FIRST_RESET) @(posedge clk);
+    $asserton;
+  end
+
   // main sequence
 
   initial begin
