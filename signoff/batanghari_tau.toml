@@ -37,6 +37,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement, so the RTL ties scan_out low"
 
+[[inserted]]
+ports = ["g_tile*/scan_in*"]
+stage = "layout"
+reason = "the chains are stitched into the tiles' scan inputs after global placement, so the RTL ties them low; with scan_en at 0 the tiles' scan flops do not read them"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

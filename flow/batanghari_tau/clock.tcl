@@ -94,16 +94,42 @@ clock_tree_synthesis -clk_nets [list [$trunk_end getName] [$axi_root getName]] \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
   -max_skew 25
 
-# each SRAM joins the leaf net of the nearest register on the core tree
+# Each SRAM joins the leaf net of the nearest register on the core tree. Only
+# a net that runs back to the clk port through buffers alone serves, since a
+# register behind a clock gate would stop the SRAM's clock with it.
+proc ungated_from {net port_name} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port_name} { return 1 }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+  }
+  return 0
+}
+
 set leaves {}
+set ungated {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
   set iterm [$inst findITerm CLK]
   set leaf [$iterm getNet]
-  if {$leaf eq "NULL" || [string match *axi* [$leaf getName]]} { continue }
+  if {$leaf eq "NULL"} { continue }
+  set name [$leaf getName]
+  if {![dict exists $ungated $name]} {
+    dict set ungated $name [ungated_from $leaf clk]
+  }
+  if {![dict get $ungated $name]} { continue }
   lassign [$iterm getAvgXY] found x y
   lappend leaves [list $x $y $leaf]
 }
+puts "clock: [llength $leaves] registers on ungated clk leaves, [llength [dict keys $ungated]] leaf nets seen"
 foreach pin $sram_clocks {
   lassign [$pin getAvgXY] found x y
   set best ""
@@ -115,6 +141,9 @@ foreach pin $sram_clocks {
       set best $leaf_net
       set best_distance $distance
     }
+  }
+  if {$best eq ""} {
+    error "clock: no ungated clk leaf for [[$pin getInst] getName]"
   }
   $pin connect $best
 }
