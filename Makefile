@@ -96,10 +96,11 @@ synth-top: $(TOP_NETLIST)
 $(TILE_DIR)/1_floorplan.odb $(TILE_DIR)/2_place.odb: constraints/$(TILE).func.sdc
 $(TOP_DIR)/1_floorplan.odb $(TOP_DIR)/2_place.odb: constraints/$(TOP).func.sdc
 
-# netlists of the placed and final layouts, without the taps, which have no
-# function: $(call write_netlist,database)
+# netlists of the placed and final layouts, without the taps, fill and decap
+# cells, which have no function: $(call write_netlist,database)
+NETLIST_PHYSICAL_ONLY := TAPCELL* FILLER* DECAP*
 define write_netlist
-	@printf '%s\n' 'read_db $(1)' 'write_verilog -remove_cells {TAPCELL*} $@' > $(basename $@).netlist.tcl
+	@printf '%s\n' 'read_db $(1)' 'write_verilog -remove_cells {$(NETLIST_PHYSICAL_ONLY)} $@' > $(basename $@).netlist.tcl
 	$(PNR) $(basename $@).netlist.tcl > $(basename $@).netlist.log 2>&1 \
 	|| { tail -n 20 $(basename $@).netlist.log; exit 1; }
 endef
@@ -108,7 +109,7 @@ $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
 
 .PRECIOUS: $(LAYOUT_DIR)/%.v.stamp
 $(LAYOUT_DIR)/%.v.stamp: FORCE | $(LAYOUT_DIR)/%.odb
-	$(call stamp,$@,,$(LAYOUT_DIR)/$*.odb)
+	$(call stamp,$@,$(NETLIST_PHYSICAL_ONLY),$(LAYOUT_DIR)/$*.odb)
 
 $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.v.stamp
 	$(call write_netlist,$(LAYOUT_DIR)/$*.odb)
@@ -149,6 +150,14 @@ bench-tile:
 bench-top:
 	signoff run -j $(THREADS) signoff/$(TOP).toml --only $(TOP_BENCH_CHECKS) --out $(BUILD)/$(TOP)/bench
 
+# line and branch coverage, in CI since the RTL freeze
+.PHONY: coverage coverage-tile coverage-top
+coverage: coverage-tile coverage-top
+coverage-tile:
+	signoff run -j $(THREADS) signoff/$(TILE).toml --only lock,design,coverage --out $(BUILD)/$(TILE)/coverage
+coverage-top:
+	signoff run -j $(THREADS) signoff/$(TOP).toml --only lock,design,coverage --out $(BUILD)/$(TOP)/coverage
+
 # the tile is judged on its placed layout, the top on its netlist
 TILE_EARLY ?= $(TILE_DIR)/2_place.def
 TOP_EARLY ?= $(TOP_NETLIST)
@@ -175,10 +184,11 @@ validate:
 layout-check-tile: $(TILE_DIR)/2_place.odb
 	$(PYTHON) flow/check_floorplan.py --level $(TILE) --results $(TILE_DIR) --stage 2_place
 
-# continuous integration: three lanes side by side, each in its own log, and
+# continuous integration: four lanes side by side, each in its own log, and
 # every step runs whatever failed before it
 CI_TOP_STEPS ?= bench-top
 CI_BENCH_STEPS ?= bench-tile
+CI_COVERAGE_STEPS ?= coverage-top coverage-tile
 CI_LAYOUT_STEPS ?= validate tile-place placed-tile layout-check-tile equiv-tile early
 CI_DIR := $(BUILD)/ci
 
@@ -188,9 +198,10 @@ ci:
 	@mkdir -p $(CI_DIR)
 	@$(MAKE) --no-print-directory ci-lane STEPS='$(CI_TOP_STEPS)' > $(CI_DIR)/top.log 2>&1 & \
 	$(MAKE) --no-print-directory ci-lane STEPS='$(CI_BENCH_STEPS)' > $(CI_DIR)/bench.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-lane STEPS='$(CI_COVERAGE_STEPS)' > $(CI_DIR)/coverage.log 2>&1 & \
 	$(MAKE) --no-print-directory ci-lane STEPS='$(CI_LAYOUT_STEPS)' > $(CI_DIR)/layout.log 2>&1; \
 	wait
-	@cat $(CI_DIR)/top.log $(CI_DIR)/bench.log $(CI_DIR)/layout.log
+	@cat $(CI_DIR)/top.log $(CI_DIR)/bench.log $(CI_DIR)/coverage.log $(CI_DIR)/layout.log
 	@passed=$$(grep -c '^ci step passed' $(CI_DIR)/*.log | awk -F: '{n += $$2} END {print n}'); \
 	failed=$$(grep -c '^ci step failed' $(CI_DIR)/*.log | awk -F: '{n += $$2} END {print n}'); \
 	grep -h '^ci step failed' $(CI_DIR)/*.log || true; \

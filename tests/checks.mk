@@ -10,9 +10,9 @@ CHECK_TOP_FILES ?= $(TOP_SOURCES)
 TILE_MODELS := tb/models/ICGx1_ASAP7_75t_R.v
 TOP_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x128.v
 
-# stitched netlists, written by the layout flow after the scan stage
-SCAN_TILE_NETLIST ?= $(TILE_DIR)/2_place.v
-SCAN_TOP_NETLIST ?= $(TOP_DIR)/2_place.v
+# final netlists, which hold the stitched chains and every later repair
+SCAN_TILE_NETLIST ?= $(TILE_FINAL).v
+SCAN_TOP_NETLIST ?= $(TOP_FINAL).v
 KIT_MODELS ?= $(PLATFORM_DIR)/verilog/stdcell
 
 # a run passes on exit code 0 and its own pass line: $(call judge,log,pass line)
@@ -86,3 +86,64 @@ check-scan-top: $(SCAN_DIR)/cells.v
 	python3 tests/scan_chains.py trace --top $(TOP) --netlist $(SCAN_TOP_NETLIST) --netlist $(SCAN_TILE_NETLIST) --out $(SCAN_DIR)/$(TOP)
 	@$(call sim_gates,$(SCAN_DIR)/$(TOP).log,scan_shift_tb,$(SCAN_DIR)/cells.v tb/models/fakeram_256x128.v $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) tb/scan_shift_tb.sv,+chains=$(SCAN_DIR)/$(TOP)/chains.hex,TOP_LEVEL=1) \
 	$(call judge,$(SCAN_DIR)/$(TOP).log,SCAN PASS)
+
+# flat timing of both levels' final netlists, each mode and corner in a
+# session of its own, because with several corners loaded the clock
+# latencies mix them
+FLAT_DIR ?= $(CHECKS_DIR)/flat_timing
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/5_eco.v
+FLAT_TILE_NETLIST ?= $(TILE_DIR)/5_eco.v
+FLAT_TOP_SPEF ?= $(TOP_DIR)/5_eco.spef
+FLAT_TILE_SPEF ?= $(TILE_DIR)/5_eco.spef
+FLAT_SDC.func ?= constraints/$(TOP).func.sdc
+FLAT_SDC.shift ?= constraints/$(TOP).shift.sdc
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= ss ff
+FLAT_JOBS ?= 2
+FLAT_SESSIONS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),check-flat-timing-$(mode)-$(corner)))
+flat_mode = $(word 4,$(subst -, ,$(1)))
+flat_corner = $(word 5,$(subst -, ,$(1)))
+flat_session = $(FLAT_DIR)/$(patsubst check-flat-timing-%,%,$(1))
+
+.PHONY: check-flat-timing $(FLAT_SESSIONS)
+
+# every session runs, whatever failed before it, and the table is made from
+# what each one left; a session without its pass line counts as failed
+flat_row = 'NF == 2 { f[$$1] = $$2 } END { printf "%-6s %-6s %9s %9s %14s %17s %12s %6s %10s  %s\n", \
+	mode, corner, v("setup_ps"), v("hold_ps"), v("hold_tiles_ps"), v("hold_boundary_ps"), \
+	v("unannotated_nets"), v("run_s"), v("peak_memory_mb"), verdict } \
+	function v(key) { return key in f ? f[key] : "-" }'
+
+check-flat-timing:
+	@rm -rf $(FLAT_DIR)
+	@mkdir -p $(FLAT_DIR)
+	@$(MAKE) --no-print-directory -k -j $(FLAT_JOBS) $(FLAT_SESSIONS); status=$$?; \
+	passed=0; failed=0; \
+	printf '%-6s %-6s %9s %9s %14s %17s %12s %6s %10s  %s\n' mode corner setup_ps hold_ps \
+	  hold_tiles_ps hold_boundary_ps unannotated run_s memory_mb verdict > $(FLAT_DIR)/summary.txt; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    session=$(FLAT_DIR)/$$mode-$$corner; verdict=fail; \
+	    if grep -q '^FLAT TIMING PASS' $$session/summary.txt 2>/dev/null \
+	      && grep -q '^FLAT TIMING PASS' $$session/flat_timing.log 2>/dev/null; then verdict=pass; fi; \
+	    if [ $$verdict = pass ]; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	    cat $$session/summary.txt 2>/dev/null | awk -v mode=$$mode -v corner=$$corner -v verdict=$$verdict \
+	      $(flat_row) >> $(FLAT_DIR)/summary.txt; \
+	  done; \
+	done; \
+	cat $(FLAT_DIR)/summary.txt; \
+	echo "flat timing: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$status -eq 0
+
+$(FLAT_SESSIONS):
+	@for file in $(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_TILE_SPEF) \
+	    $(FLAT_SDC.$(call flat_mode,$@)); do \
+	  test -f $$file || { echo "check failed: no $$file"; exit 1; }; \
+	done
+	@mkdir -p $(call flat_session,$@)
+	@PLATFORM_DIR=$(PLATFORM_DIR) MODE=$(call flat_mode,$@) CORNERS=$(call flat_corner,$@) \
+	SDC=$(FLAT_SDC.$(call flat_mode,$@)) TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+	TOP_SPEF=$(FLAT_TOP_SPEF) TILE_SPEF=$(FLAT_TILE_SPEF) \
+	RESULTS_DIR=$(call flat_session,$@) \
+	$(PNR) flow/flat_timing.tcl > $(call flat_session,$@)/flat_timing.log 2>&1 \
+	$(call judge,$(call flat_session,$@)/flat_timing.log,FLAT TIMING PASS)
