@@ -130,6 +130,26 @@ cells.
      - 0 router violations
      - 
      - ``top-clock-route-1.rst``
+   * - top-place-4
+     - top, the whole top segment ahead of the tiles
+     - placement
+     - -505.4 (tile 7 to ``scan_out``)
+     - -7,345
+     - -6.4
+     - 
+     - 
+     - 
+     - ``top-route-2.rst``
+   * - top-route-2
+     - top, scan order from the west column, decap fill
+     - clock tree, route, ECO, merged GDS (extracted, SS and FF)
+     - +10.9
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0 router violations
+     - 
+     - ``top-route-2.rst``
 
 The project's own checks were run on the same state: the scan shift
 simulation passes through all 16 chains of the tile (666 cycles) and of
