@@ -32,15 +32,10 @@ gds = "build/layout/tau_tile/tau_tile.gds"
 lib = { slow = "build/layout/tau_tile/tau_tile_ss.lib", typical = "build/layout/tau_tile/tau_tile_tt.lib", fast = "build/layout/tau_tile/tau_tile_ff.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "tau_tile/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement, so the RTL ties scan_out low"
-
-[[inserted]]
-ports = ["g_tile*/scan_in*"]
-stage = "layout"
-reason = "the chains are stitched into the tiles' scan inputs after global placement, so the RTL ties them low; with scan_en at 0 the tiles' scan flops do not read them"
+reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement, so the RTL ties scan_out and the tiles' scan inputs low; with scan_en at 0 a tile's scan flops do not read scan_in, so it is held at 0 in the comparison"
 
 [[allow]]
 what = "latch"
