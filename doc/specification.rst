@@ -545,6 +545,28 @@ about 12,440 um². Its width is chosen so that the strip comes out near
 channels of 9.9 to 10.5 um, a west column of about 25 um and the 84 um
 SRAM band give a die of 1142.4 by 199.8 um, an aspect ratio of 5.7.
 
+The outline that the tiles' 58% starting utilization gives, as laid out
+and measured on the final stage of each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Die area (um²)
+     - Core area (um²)
+     - Utilization
+   * - tile
+     - 130.032 x 99.630
+     - 12,955
+     - 12,464
+     - 57.9% at the floorplan, 67.5% routed
+   * - top
+     - 1142.424 x 199.800
+     - 228,256
+     - 225,362
+     - 56.4% routed, tiles and SRAMs included
+
 .. list-table::
    :header-rows: 1
 
@@ -619,3 +641,11 @@ tree and the top's. The tile keeps 20 ps of setup margin and 10 ps of
 hold margin for flat timing, and its timing views are written one corner
 a session from constraints without ``set_driving_cell``. Hold at the
 tile boundary is repaired at the top, with the tile's fast-corner views.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 990abdf, the last commit that changed
+``rtl/``. The first whole sign-off runs of both levels called for no RTL
+change. A later change to the RTL needs a reason from a report, a review
+or a failing test, given in its commit message.
