@@ -245,15 +245,18 @@ handoff: gds lef liberty netlist spef sdc
 	cp $(TILE_GDS) $(TILE_DIR)/$(TILE).lef $(TILE_VIEWS) $(HANDOFF)
 
 # full sign-off from a clean checkout
-OWN_CHECKS ?= layout-check check-reset-x check-reset-random check-scan
+OWN_CHECKS ?= layout-check check-reset-x check-reset-random check-scan check-flat-timing check-claim-loop
 
 .PHONY: signoff
+# every level and check runs, whatever failed before it
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds netlist
-	signoff run -j $(THREADS) signoff/$(TILE).toml
-	signoff run -j $(THREADS) signoff/$(TOP).toml
-	$(MAKE) $(OWN_CHECKS)
+	@status=0; \
+	signoff run -j $(THREADS) signoff/$(TILE).toml || status=1; \
+	signoff run -j $(THREADS) signoff/$(TOP).toml || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 .PHONY: clean
 clean:

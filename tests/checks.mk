@@ -147,3 +147,15 @@ $(FLAT_SESSIONS):
 	RESULTS_DIR=$(call flat_session,$@) \
 	$(PNR) flow/flat_timing.tcl > $(call flat_session,$@)/flat_timing.log 2>&1 \
 	$(call judge,$(call flat_session,$@)/flat_timing.log,FLAT TIMING PASS)
+
+# routed slack of the claim arbiter loop at SS, with no exception on it
+CLAIM_SUMMARY ?= $(TILE_FINAL).summary
+CLAIM_REPORT ?= $(TILE_FINAL).claim_arbiter.rpt
+CLAIM_SDC ?= $(wildcard constraints/$(TILE).*.sdc)
+
+.PHONY: check-claim-loop
+check-claim-loop:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) tests/claim_loop.py --summary $(CLAIM_SUMMARY) --report $(CLAIM_REPORT) \
+	  --sdc $(CLAIM_SDC) > $(CHECKS_DIR)/claim_loop.log 2>&1 \
+	$(call judge,$(CHECKS_DIR)/claim_loop.log,CLAIM LOOP PASS)
