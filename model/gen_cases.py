@@ -284,7 +284,44 @@ def tile_config(rng):
         for _ in range(10):
             content = global_event(rng)
             bench.frame(tile_frame(rng, content, rng.randrange(REGIONS)))
+
+    # distinct calibration factors, then the scalar registers, then a tau for each mode and bin
+    factors = rng.sample(range(300, 1000), 24)
+    bench.configure([(16 + entry, factor) for entry, factor in enumerate(factors)]
+                    + [(index, DEFAULT.read(index)) for index in range(9)])
+    for mode in range(3):
+        for bin_ in range(8):
+            bench.frame(calibration_frame(rng, mode, bin_, bench.config))
     return bench
+
+
+def calibration_frame(rng, mode, bin_, config):
+    """One own tau of the given mode whose visible pt falls in the given calibration bin."""
+    low = max(64 * bin_, 20)
+    high = 64 * bin_ + 63 if bin_ < 7 else 700
+    for _ in range(20000):
+        visible = rng.randint(low, high)
+        if mode == 0:
+            frame = lanes([candidate(visible, 0, 0, CHARGED, rng.randint(0, 1))])
+        elif mode == 1:
+            seed_pt = rng.randint(20, visible - 1)
+            frame = lanes([candidate(seed_pt, 0, 0),
+                           candidate(visible - seed_pt, rng.randint(-16, 16), rng.randint(-16, 16),
+                                     rng.choice((PHOTON, ELECTRON)))])
+        else:
+            second = rng.randint(1, visible // 3)
+            third = rng.randint(1, visible // 3)
+            charges = rng.choice(((0, 1, 0), (1, 0, 1), (0, 0, 1), (1, 1, 0)))
+            frame = lanes([candidate(visible - second - third, 0, 0, CHARGED, charges[0]),
+                           candidate(second, rng.randint(-16, 16), rng.randint(-16, 16),
+                                     CHARGED, charges[1]),
+                           candidate(third, rng.randint(-16, 16), rng.randint(-16, 16),
+                                     CHARGED, charges[2])])
+        taus = run_tile(frame, config).output
+        if len(taus) == 1 and taus[0].hypothesis.mode == mode \
+                and min(taus[0].hypothesis.vis_pt >> 6, 7) == bin_:
+            return frame
+    raise RuntimeError(f"no tau of mode {mode} in bin {bin_}")
 
 
 def corner_frames(rng):
