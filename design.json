@@ -83,7 +83,8 @@
       "+test=resets",
       "+test=axi +seed=5 +noise=1",
       "+test=border",
-      "+test=reset_axi +seed=7"
+      "+test=reset_axi +seed=7",
+      "+test=bursts"
     ]
   },
   "spec": "doc/specification.rst",

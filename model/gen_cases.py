@@ -624,6 +624,9 @@ class TopBench:
                 raise ValueError(f"{self.name}: slot of event {k - 16} may still be read")
         if last and self.first_seen[(region, k)] != freed:
             raise ValueError(f"{self.name}: event {k - 16} read during event {k}")
+        if k >= 32 and not freed and (k - 32 >= model.next_event
+                                      or self.starts[k - 32] + 24 > self.time):
+            raise ValueError(f"{self.name}: event {k} meets event {k - 32} and a cut event")
 
     def idle(self, cycles):
         if cycles > 0:
@@ -641,6 +644,11 @@ class TopBench:
                     else:
                         row.append(None)
                 self.cycle(row)
+
+    def stream(self, lanes):
+        """lanes: per region a list of (last, data) words, None for an idle cycle."""
+        for c in range(max(len(lane) for lane in lanes)):
+            self.cycle([lane[c] if c < len(lane) else None for lane in lanes])
 
     def axi_write(self, address, data, wstrb=0xF):
         if self.model.registers.write(address, data, wstrb):
@@ -1170,9 +1178,93 @@ def late_seed_event(rng, tile, position, slot):
     raise RuntimeError(f"no event for tile {tile}, position {position}, slot {slot}")
 
 
+def hadron_word(rng):
+    return Candidate(rng.randint(60, 250), rng.randint(-200, 200), rng.randint(-60, 60), CHARGED,
+                     rng.randint(0, 1)).encode()
+
+
+def short_candidate(rng, charged):
+    type_ = CHARGED if charged else rng.choice((PHOTON, ELECTRON, NEUTRAL, MUON))
+    return Candidate(rng.randint(10, 200), rng.randint(-200, 200), rng.randint(-90, 89), type_,
+                     rng.randint(0, 1)).encode()
+
+
+def short_event(rng, length):
+    return [0 if rng.random() < 0.1 else short_candidate(rng, rng.random() < 0.4)
+            for _ in range(length)]
+
+
+def double_push_event(rng):
+    """Its last candidate completes a word and leaves the other kind odd, so
+    that the pair and the shared word enter the write queue together."""
+    charged = rng.random() < 0.5
+    return [short_candidate(rng, charged), short_candidate(rng, not charged),
+            short_candidate(rng, charged)]
+
+
+def top_bursts(rng):
+    bench = TopBench("bursts")
+    bench.idle(20)
+    idle = [None] * REGIONS
+
+    # One group of regions runs 31 events ahead with one-word events back to
+    # back, so that events 16 to 31 of it are cut. The other group then steps
+    # the reads through the slots, and each read slot, which the cut event
+    # takes as empty, meets the group's next event for it.
+    for ahead in ((0, 2, 4, 6), (1, 3, 5, 7)):
+        behind = [r for r in range(REGIONS) if r not in ahead]
+        words = [[hadron_word(rng) for _ in range(48)] for _ in range(REGIONS)]
+        for k in range(32):
+            bench.cycle([(1, words[r][k]) if r in ahead else None for r in range(REGIONS)])
+        for step in range(18):
+            row = list(idle)
+            if step < 16:
+                for r in behind:
+                    row[r] = (1, words[r][step])
+            bench.cycle(row)
+            bench.idle(11)
+            row = list(idle)
+            if step >= 2:
+                for r in ahead:
+                    row[r] = (1, words[r][30 + step])
+            bench.cycle(row)
+            bench.idle(11)
+        bench.send([[[words[r][k]] if r in behind else None for r in range(REGIONS)]
+                    for k in range(16, 48)])
+        bench.drain(300)
+        for r in range(REGIONS):
+            bench.axi_read(ADDRESS_CUT_EVENTS + 4 * r)
+        bench.axi_wait()
+
+    # A 12-word event in every region, then 15 short events back to back in
+    # each while it is read, so that the write queues fill. The first round is
+    # the worst burst of the specification, the next ones put a pair and a
+    # shared word into the queue together at every queue position.
+    for burst in range(8):
+        long_event = [region_words(rng, typed_candidates(rng, charged, 24 - charged), 0.0)
+                      for charged in (rng.randint(0, 24) for _ in range(REGIONS))]
+        bench.send([long_event], spacing=1)
+        lanes = []
+        for r in range(REGIONS):
+            lane = [None] * rng.randint(0, 8)
+            if burst == 0:
+                events = [double_push_event(rng)] + [[hadron_word(rng)] for _ in range(14)]
+            elif burst < 6:
+                events = [[hadron_word(rng)] for _ in range(rng.randint(1, 3))]
+                events += [double_push_event(rng) for _ in range(15 - len(events))]
+            else:
+                events = [short_event(rng, rng.randint(1, 4)) for _ in range(15)]
+            for event in events:
+                lane += [(int(c == len(event) - 1), word) for c, word in enumerate(event)]
+            lanes.append(lane)
+        bench.stream(lanes)
+        bench.drain(15 * 24 + 60)
+    return bench
+
+
 TILE_CASES = [tile_workload, tile_latency, tile_config, tile_corners, tile_border, tile_reset]
 TOP_CASES = [top_workload, top_latency, top_sram_split, top_stale, top_overflow, top_apply,
-             top_resets, top_axi, top_border]
+             top_resets, top_axi, top_border, top_bursts]
 
 
 def main():
