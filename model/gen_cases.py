@@ -650,6 +650,10 @@ class TopBench:
         for c in range(max(len(lane) for lane in lanes)):
             self.cycle([lane[c] if c < len(lane) else None for lane in lanes])
 
+    def spacing(self, cycles):
+        """The next event to complete leaves at least `cycles` after the one before it."""
+        self.line(9, (len(self.kept) + len(self.model.results)) << 32 | cycles)
+
     def axi_write(self, address, data, wstrb=0xF):
         if self.model.registers.write(address, data, wstrb):
             self.check_apply()
@@ -1244,6 +1248,9 @@ def top_bursts(rng):
         long_event = [region_words(rng, typed_candidates(rng, charged, 24 - charged), 0.0)
                       for charged in (rng.randint(0, 24) for _ in range(REGIONS))]
         bench.send([long_event], spacing=1)
+        if burst == 0:
+            # the queues hold more than 4 entries when this read phase ends
+            bench.spacing(25)
         lanes = []
         for r in range(REGIONS):
             lane = [None] * rng.randint(0, 8)

@@ -29,6 +29,7 @@ module batanghari_tau_tb;
   localparam logic [3:0] OP_AXI_READ   = 4'h6;
   localparam logic [3:0] OP_APPLY_WAIT = 4'h7;
   localparam logic [3:0] OP_AXI_RESET  = 4'h8;
+  localparam logic [3:0] OP_SPACING    = 4'h9;
   localparam logic [3:0] OP_END        = 4'hf;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
@@ -192,6 +193,8 @@ module batanghari_tau_tb;
   int           seen_count;
   int           burst_position;
   int           bursts_since_reset;
+  int           min_spacing [int];
+  int           previous_first;
 
   // event timing
   int           region_events [REGIONS];
@@ -687,6 +690,13 @@ module batanghari_tau_tb;
       if (tau_valid !== 1'b0) fail("tau_valid high during rst_n");
     end else if (checking) begin
       if (tau_valid === 1'b1) begin
+        if (burst_position == 0) begin
+          index = seen_count / TAU_WORDS;
+          if (min_spacing.exists(index) && cycle - previous_first < min_spacing[index])
+            fail($sformatf("event %0d started %0d cycles after the previous one, expected at least %0d",
+                           index, cycle - previous_first, min_spacing[index]));
+          previous_first = cycle;
+        end
         if (expected_count >= 0) begin
           if (seen_count >= expected_count)
             fail($sformatf("unexpected tau word %0d: got %016h", seen_count, tau_data));
@@ -808,6 +818,7 @@ module batanghari_tau_tb;
           schedule_core_reset(cycle + 1, int'(word[31:0]));
           repeat (int'(word[31:0])) step_idle();
         end
+        OP_SPACING: min_spacing[int'(word[63:32])] = int'(word[31:0]);
         OP_AXI_RESET: begin
           if (word[31:0] < AXI_RESET_MIN)
             fail($sformatf("s_axi_aresetn shorter than %0d cycles at line %0d", AXI_RESET_MIN, line));
@@ -1346,6 +1357,7 @@ module batanghari_tau_tb;
           OP_CYCLE:          total += 1;
           OP_IDLE, OP_RESET: total += int'(word[31:0]);
           OP_AXI_RESET:      total += 2 * int'(word[31:0]);
+          OP_SPACING:        total += 0;
           default:           total += 20;
         endcase
       end
