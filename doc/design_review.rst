@@ -56,8 +56,8 @@ are recorded under ``runs/``. A later review of the plan added B1.
      - A cut event takes its turn as an empty region-event; after
        ``rst_n`` an ingress in mid-event drops words up to that event's
        ``last``; the regionizer restarts all streams at one crossing.
-     - ``top:overflow``, ``top:cut_regions``, ``top:resets``,
-       ``top:reset_axi``
+     - ``top:overflow``, ``top:cut_regions``, ``top:bursts``,
+       ``top:resets``, ``top:reset_axi``
    * - R5
      - After a write and a core reset with no traffic, tile copies
        behind clock gates keep the written value while the register
