@@ -150,6 +150,46 @@ cells.
      - 0 router violations
      - 
      - ``top-route-2.rst``
+   * - top-route-3
+     - top, SRAM clocks on ungated leaves (commit c7d0d8d)
+     - clock tree, route, ECO, merged GDS (extracted, SS and FF)
+     - +24.1
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0 router violations
+     - 
+     - ``top-signoff-1.rst``
+   * - top-signoff-1
+     - top, at top-route-2
+     - whole sign-off, SIGNOFF FAIL
+     - +1.4
+     - 0
+     - +11.9 (FF)
+     - 
+     - 0 (460 of 2,300 windows)
+     - 11,629
+     - ``top-signoff-1.rst``, ``excerpts/batanghari_tau.signoff-1.txt``
+   * - tile-signoff-2
+     - tile, stronger bench
+     - whole sign-off, SIGNOFF PASS (recorded run)
+     - +43.2
+     - 0
+     - +10.6 (FF)
+     - 
+     - 0 (36 of 140 windows)
+     - 8,361.7
+     - ``signoff-2.rst``, ``excerpts/tau_tile.signoff.txt``
+   * - top-signoff-2
+     - top, at top-route-3, stronger bench
+     - whole sign-off, SIGNOFF PASS (recorded run)
+     - +15.0
+     - 0
+     - +10.8 (FF)
+     - 
+     - 0 (460 of 2,300 windows)
+     - 11,603.3
+     - ``signoff-2.rst``, ``excerpts/batanghari_tau.signoff-2.txt``
 
 The project's own checks were run on the same state: the scan shift
 simulation passes through all 16 chains of the tile (666 cycles) and of

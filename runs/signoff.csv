@@ -1,4 +1,18 @@
 name,figure,value
+batanghari_tau,bench_block_latency_cycles,80
+batanghari_tau,bench_event_interval_cycles,24
+batanghari_tau,cell_area_um2,11603.3
+batanghari_tau,core_area_um2,225362
+batanghari_tau,die_area_um2,228256
+batanghari_tau,excepted_endpoints,0
+batanghari_tau,exceptions,2
+batanghari_tau,hold_slack_ns,0.01077
+batanghari_tau,period_ns,0.941
+batanghari_tau,power_mw,185.851
+batanghari_tau,setup_slack_ns,0.015022
+batanghari_tau,synth_cells,46048
+batanghari_tau,timed_endpoints,71278
+batanghari_tau,wire_length_um,647235
 tau_tile,bench_event_interval_cycles,24
 tau_tile,bench_tile_latency_cycles,57
 tau_tile,cell_area_um2,8361.72
