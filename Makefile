@@ -211,10 +211,11 @@ ci:
 ci-lane:
 	@for step in $(STEPS); do \
 		echo "== $$step"; \
+		start=$$(date +%s); \
 		if $(MAKE) -k --no-print-directory $$step; then \
-			echo "ci step passed: $$step"; \
+			echo "ci step passed: $$step ($$(( $$(date +%s) - start )) s)"; \
 		else \
-			echo "ci step failed: $$step"; \
+			echo "ci step failed: $$step ($$(( $$(date +%s) - start )) s)"; \
 		fi; \
 	done
 
