@@ -190,6 +190,26 @@ cells.
      - 0 (460 of 2,300 windows)
      - 11,603.3
      - ``signoff-2.rst``, ``excerpts/batanghari_tau.signoff-2.txt``
+   * - clean-signoff-1
+     - tile, rebuilt from a clean checkout
+     - ``make signoff``, SIGNOFF PASS
+     - +43.2
+     - 0
+     - +10.6 (FF)
+     - 
+     - 0 (36 of 140 windows)
+     - 8,361.7
+     - ``signoff-3.rst``, ``excerpts/tau_tile.signoff-3.txt``
+   * - clean-signoff-1
+     - top, rebuilt from a clean checkout
+     - ``make signoff``, SIGNOFF PASS
+     - +15.0
+     - 0
+     - +10.8 (FF)
+     - 
+     - 0 (460 of 2,300 windows)
+     - 11,603.3
+     - ``signoff-3.rst``, ``excerpts/batanghari_tau.signoff-3.txt``
 
 The project's own checks were run on the same state: the scan shift
 simulation passes through all 16 chains of the tile (666 cycles) and of
