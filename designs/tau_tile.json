@@ -50,7 +50,8 @@
       "+test=config +noise=1",
       "+test=corners +noise=1",
       "+test=border +noise=1",
-      "+test=reset"
+      "+test=reset",
+      "+test=order +noise=1"
     ]
   },
   "spec": "doc/specification.rst",

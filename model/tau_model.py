@@ -291,8 +291,11 @@ def make_tau(seed, hypothesis, store, config):
     return Tau(seed, hypothesis, iso, pt, charge)
 
 
-def run_tile(frame, config=None, num_strips=NUM_STRIPS):
-    """frame: 24 tuples (own, west, east) of 38-bit candidate words."""
+def run_tile(frame, config=None, num_strips=NUM_STRIPS, swap=None):
+    """frame: 24 tuples (own, west, east) of 38-bit candidate words.
+
+    swap names two store slots whose places in the order are exchanged, as a
+    wrong order bit between neighbours in the order would do."""
     config = config or TileConfig()
     result = TileResult()
 
@@ -300,6 +303,11 @@ def run_tile(frame, config=None, num_strips=NUM_STRIPS):
     result.store = fill_store(frame)
     stored = [c for c in result.store if c is not None]
     result.ordered = sorted(stored, key=lambda c: (-c.key, c.arrival))
+    if swap is not None:
+        places = [k for k, c in enumerate(result.ordered) if c.slot in swap]
+        if len(places) == 2:
+            a, b = places
+            result.ordered[a], result.ordered[b] = result.ordered[b], result.ordered[a]
 
     # seeds and strips
     result.seeds = [c for c in result.ordered if c.is_charged][:MAX_SEEDS]
