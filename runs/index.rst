@@ -210,6 +210,46 @@ cells.
      - 0 (460 of 2,300 windows)
      - 11,603.3
      - ``signoff-3.rst``, ``excerpts/batanghari_tau.signoff-3.txt``
+   * - rerun-signoff-1
+     - tile, grown bench
+     - ``make signoff`` on commit 907ac4d, SIGNOFF PASS
+     - +43.2
+     - 0
+     - +10.6 (FF)
+     - 
+     - 0 (36 of 140 windows)
+     - 8,361.7
+     - ``signoff-3.rst``
+   * - rerun-signoff-1
+     - top
+     - ``make signoff`` on commit 907ac4d, SIGNOFF PASS
+     - +15.0
+     - 0
+     - +10.8 (FF)
+     - 
+     - 0 (460 of 2,300 windows)
+     - 11,603.3
+     - ``signoff-3.rst``
+   * - review-1
+     - tile, at clean-signoff-1
+     - DRC draws of seeds 2 to 9, mutant draw of seed 2
+     - 
+     - 
+     - 
+     - 
+     - 0 in each draw (36 of 140 windows)
+     - 
+     - ``review-1.rst``
+   * - review-1
+     - top, at clean-signoff-1
+     - DRC draw of seed 2, mutant draw of seed 2
+     - 
+     - 
+     - 
+     - 
+     - 0 (460 of 2,300 windows)
+     - 
+     - ``review-1.rst``
 
 The project's own checks were run on the same state: the scan shift
 simulation passes through all 16 chains of the tile (666 cycles) and of

@@ -58,7 +58,7 @@ Figures
 =======
 
 The rebuilt layouts gave the same figures as the layouts that the second
-whole runs judged (``signoff-2.rst``). Each figure of ``signoff.csv``
+whole runs judged (run record *Second whole sign-off runs, both levels*). Each figure of ``signoff.csv``
 agreed with the new reports to the rounding of the file, and the record
 check of both runs passed. Slack is in ps.
 
@@ -115,8 +115,8 @@ check of both runs passed. Slack is in ps.
      - 
 
 The surviving mutants are the same five as before (26, 103 and 110 of
-the tile's draw, 28 and 93 of the top's), with the answers given in
-``signoff-2.rst``.
+the tile's draw, 28 and 93 of the top's), with the answers given in the run record
+*Second whole sign-off runs, both levels*.
 
 Checks of the project
 =====================
@@ -148,3 +148,31 @@ SRAM views behind the SRAM paths and their power, equivalence with scan
 held off, and the ``bursts`` spacing margin that was seen and not
 derived. The machine's memory was not logged over the run, so its peak
 is not known. The largest single process held 18 GB.
+
+Run again with the grown tile bench
+===================================
+
+The tile bench gained the ``order`` run and new events in ``config``
+and ``reset`` in commit 907ac4d (run record *Review draws of DRC windows
+and mutants*). ``make signoff THREADS=8`` was run again on that commit,
+in the same checkout. Synthesis and layout were found current, since
+their inputs had not changed, and the command and the checks ran again
+in 64 minutes, with make's exit status 0. Every figure of both reports
+equalled that of the first run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Changed figures
+   * - tile
+     - SIGNOFF PASS, 28 checks passed
+     - none. Bench 10 of 10 runs, coverage 99.6% and 98.8%, mutants
+       96.7% and 90%
+   * - top
+     - SIGNOFF PASS, 30 checks passed
+     - none
+   * - own checks
+     - all passed
+     - none
