@@ -56,10 +56,17 @@ though both passed the bars.
      - 86.7%
      - 75%
      - 0, 3, 23, 27, 92, 97, 99, 105, 106
+   * - top, bench with the grown ``border`` run
+     - 93.3%
+     - 75%
+     - 3, 23, 92, 97, 99, 105, 106
 
 The tile bench was extended for the survivors that a test can catch, and
 the default draw then gave the same figures as before (96.7% and 90%,
-survivors 26, 103 and 110).
+survivors 26, 103 and 110). The top bench's ``border`` run gained strip
+events in every tile, which catch mutants 0 and 27; the default draw of
+the top, run with the first half of those events, again left 28 and 93
+alive (96.7% and 95%).
 
 .. list-table:: Tile, second draw
    :header-rows: 1
@@ -107,15 +114,16 @@ survivors 26, 103 and 110).
        while ``busy[k+2]`` and ``busy[NUM_STRIPS+1]`` are high, and the
        first value that a new load gives is never taken.
 
-.. list-table:: Top, second draw, not answered yet
+.. list-table:: Top, second draw
    :header-rows: 1
 
    * - Mutant
      - Change
-     - What would catch it
+     - Answer, or what would catch it
    * - 0
      - tile 7: a strip window bound for one slot stuck at 0
-     - a strip tau in tile 7 with its e/gamma in that slot
+     - caught by ``border``, which now sends in each tile a strip tau
+       with its e/gamma in each store slot from 1 to 23
    * - 3, 105
      - tiles 3 and 2: the seed window's load and shift decode
      - not yet traced. The window feeds the three-prong pairs, so
@@ -125,8 +133,10 @@ survivors 26, 103 and 110).
      - probably none, as mutant 93 of the first draw (data without a
        reset that a valid bit masks); not yet traced
    * - 27
-     - tile 4: bit 14 of a strip mass stuck at 1 in the low bound test
-     - a strip tau in tile 4 with a mass below ``mass_strip_lo``
+     - tile 4: bit 14 of the second strip's mass stuck at 1 in the low
+       bound test
+     - caught by ``border``, which now sends in each tile a strip below
+       ``mass_strip_lo`` in each of the four strip places
    * - 92
      - region 5: the feeder's west copy taken in every cycle
      - not yet traced
@@ -145,5 +155,6 @@ survivors 26, 103 and 110).
 
 Most of the top's survivors lie in one tile instance. The tile bench
 covers the tile's logic, but the top bench sends only some kinds of event
-through each tile, so a mutant in one copy can pass. These stay open in
+through each tile, so a mutant in one copy can pass. The seven that are
+left (3, 23, 92, 97, 99, 105 and 106) were not answered and stay open in
 the list of the README.
