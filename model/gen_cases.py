@@ -1394,7 +1394,63 @@ def top_border(rng):
 
     events = strip_events(rng)
     bench.send([[region_words(rng, content[r], 0.0) for r in range(REGIONS)] for content in events])
+
+    # a full store whose last own hadron replaces a border candidate, next to the first in order
+    events = [replacement_event(rng, tile, last_ahead)
+              for tile in range(REGIONS) for last_ahead in (True, False)]
+    bench.send([[region_words(rng, content[r], 0.0) for r in range(REGIONS)] for content in events])
     return bench
+
+
+def event_result(content):
+    """Model result of one event with the given content, at the default configuration."""
+    model = TopModel()
+    for region in range(REGIONS):
+        words = [c.encode() for c in content[region]] or [0]
+        for index, word in enumerate(words):
+            model.word(region, int(index == len(words) - 1), word)
+    return model.results[0]
+
+
+def replacement_event(rng, tile, last_ahead):
+    """Content in which the tile's first own hadron and a border candidate of each
+    neighbour arrive together and take slots 0, 23 and 22, 21 more own hadrons fill
+    the store, and the 23rd replaces the border candidate in slot 22. The first and
+    the last hadron are the two strongest, the last one ahead when last_ahead is
+    set, and the taus change if the two swapped places."""
+    west, east = (tile - 1) % REGIONS, (tile + 1) % REGIONS
+    places = [(eta, phi) for eta in range(-250, 251, 50) for phi in (-60, -20, 20, 60)
+              if abs(eta) > 50 or abs(phi) > 20]
+    for _ in range(5000):
+        strong = rng.randint(200, 400)
+        lead, follow, middle, third = cluster(rng, [strong, strong - rng.randint(1, 60),
+                                                    strong - rng.randint(61, 100),
+                                                    strong - rng.randint(101, 140)])
+        first, last = (follow, lead) if last_ahead else (lead, follow)
+        rng.shuffle(places)
+        between = [Candidate(rng.randint(21, 60), eta + rng.randint(-5, 5),
+                             phi + rng.randint(-5, 5), CHARGED, rng.randint(0, 1))
+                   for eta, phi in places[:19]] + [middle, third]
+        rng.shuffle(between)
+
+        # The replaced candidate falls on the other side of the first hadron
+        # from the one that replaces it, so that an order kept from it is wrong.
+        replaced = 1 if last_ahead else rng.randint(first.pt + 1, 1000)
+        content = [[] for _ in range(REGIONS)]
+        content[tile] = [first] + between + [last]
+        content[west] = [Candidate(rng.randint(1, 10), rng.randint(-50, 50), 80, NEUTRAL, 0),
+                         Candidate(rng.randint(1, 10), rng.randint(-50, 50), 0, NEUTRAL, 0)]
+        content[east] = [Candidate(replaced, rng.randint(-50, 50), -80, NEUTRAL, 0),
+                         Candidate(rng.randint(1, 10), rng.randint(-50, 50), 0, NEUTRAL, 0)]
+
+        frame = event_result(content).frames[tile]
+        store = fill_store(frame)
+        if store[0].encode() != first.encode() or store[22].encode() != last.encode() \
+                or store[23].lane != "west":
+            raise RuntimeError(f"tile {tile}: store not filled as planned")
+        if run_tile(frame).words != run_tile(frame, swap=(0, 22)).words:
+            return content
+    raise RuntimeError(f"no event in tile {tile} shows the order of slots 0 and 22")
 
 
 def region_frame(candidates):
