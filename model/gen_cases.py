@@ -21,6 +21,14 @@ DEFAULT = TileConfig()
 # reset at the pins up to cycle 48 of an event removes all of that event.
 LOST_AGE = 48
 
+# Idle cycles from the last region word of an isolated event whose regions end
+# together to a reset that reaches the merge while tile 2's buffer holds words,
+# as measured in simulation. The first two reach it a cycle before and in the
+# cycle in which the first tau word would leave, with one and two words in the
+# buffer, and the last a cycle after the twelfth word, with three, ahead of the
+# flush that empties the buffers.
+MERGE_RESETS = ((63, "lost"), (64, "lost"), (76, "sent"))
+
 
 def write_case(directory, name, stimulus, stimulus_digits, expected):
     os.makedirs(directory, exist_ok=True)
@@ -923,10 +931,16 @@ class TopBench:
     def drain(self, cycles=600):
         self.idle(cycles)
 
-    def reset(self, cycles=20, axi_cycles=0):
+    def reset(self, cycles=20, axi_cycles=0, merge=None):
+        """merge: the latest event is in the merge when rst_n reaches it, "lost" before
+        its first tau word leaves, "sent" after its last."""
         if self.axi_pending:
             raise ValueError(f"{self.name}: AXI transfers pending at reset")
         for result in self.model.results:
+            if merge is not None and result is self.model.results[-1]:
+                if merge == "sent":
+                    self.kept.append(result.words)
+                continue
             if result.time > self.time - 120:
                 if result.time > self.time - 40:
                     continue
@@ -1290,7 +1304,32 @@ def top_resets(rng):
     bench.axi_read(ADDRESS_TILE + 4 * 0)
     bench.axi_wait()
     bench.send(realistic_events(rng, 6))
+
+    # rst_n while tile 2's merge buffer holds words, then a single weak tau
+    for idle, merge in MERGE_RESETS:
+        bench.drain(200)
+        bench.send([merge_hold_event(rng)], spacing=1)
+        bench.idle(idle)
+        bench.reset(16, merge=merge)
+        bench.idle(20)
+        weak = [[] for _ in range(REGIONS)]
+        weak[2] = [Candidate(rng.randint(30, 50), rng.randint(-50, 50), rng.randint(-50, 50),
+                             CHARGED, rng.randint(0, 1))]
+        bench.send([[region_words(rng, weak[r], 0.0) for r in range(REGIONS)]])
     return bench
+
+
+def merge_hold_event(rng):
+    """Four one-prong taus in every region, those of region 2 the weakest, so that
+    tile 2's merge buffer keeps its words while the others leave. Every region
+    sends four words."""
+    content = []
+    places = [(eta, phi) for eta in (-150, -50, 50, 150) for phi in (-50, 0, 50)]
+    for region in range(REGIONS):
+        pt = (40, 60) if region == 2 else (200, 400)
+        content.append([Candidate(rng.randint(*pt), eta, phi, CHARGED, rng.randint(0, 1))
+                        for eta, phi in rng.sample(places, 4)])
+    return [region_words(rng, content[r], 0.0) for r in range(REGIONS)]
 
 
 def top_axi(rng):
