@@ -176,3 +176,33 @@ equalled that of the first run.
    * - own checks
      - all passed
      - none
+
+Clock-to-output of the tile's views
+===================================
+
+Each Liberty view of the tile is written in a session that loads only
+its own corner, from the constraints without ``set_driving_cell``. A
+view written with several corners loaded can carry the slow corner's
+clock-to-output at the fast corner, which would hide hold misses at the
+top. The views of this run were read back for the delay of every output
+arc from the rising ``clk`` edge, at the smallest load and input slew of
+each table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Output arcs
+     - Clock-to-output (ps)
+   * - ``tau_tile_ss``
+     - 138
+     - 325.4 to 401.6
+   * - ``tau_tile_tt``
+     - 138
+     - 227.2 to 278.3
+   * - ``tau_tile_ff``
+     - 138
+     - 169.8 to 208.0
+
+The fast view's delays are about half the slow view's, as the cells'
+own corners give, so no corner's delays leaked into another view.
