@@ -106,6 +106,7 @@ define write_netlist
 endef
 
 $(LAYOUT_DIR)/%.def: $(LAYOUT_DIR)/%.odb ;
+$(LAYOUT_DIR)/%.spef: $(LAYOUT_DIR)/%.odb ;
 
 .PRECIOUS: $(LAYOUT_DIR)/%.v.stamp
 $(LAYOUT_DIR)/%.v.stamp: FORCE | $(LAYOUT_DIR)/%.odb
@@ -224,26 +225,28 @@ TILE_FINAL ?= $(TILE_DIR)/5_eco
 TOP_FINAL ?= $(TOP_DIR)/5_eco
 TILE_GDS ?= $(TILE_DIR)/$(TILE).gds
 TOP_GDS ?= $(TOP_DIR)/$(TOP).gds
-TOP_LEF ?= $(TOP_DIR)/$(TOP).lef
-TOP_LIBS ?= $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/$(TOP)_$(corner).lib)
-TOP_SPEF ?= $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/$(TOP)_$(corner).spef)
+TILE_SPEF ?= $(TILE_FINAL).spef
+TOP_SPEF ?= $(TOP_FINAL).spef
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: gds lef liberty netlist spef sdc handoff
 gds: $(TILE_GDS) $(TOP_GDS)
-lef: $(TILE_DIR)/$(TILE).lef $(TOP_LEF)
-liberty: $(TILE_VIEWS) $(TOP_LIBS)
+lef: $(TILE_DIR)/$(TILE).lef $(TOP_DIR)/$(TOP).lef
+liberty: $(TILE_VIEWS) $(TOP_VIEWS)
 netlist: $(TILE_FINAL).v $(TOP_FINAL).v
-spef: $(TOP_SPEF)
+spef: $(TILE_SPEF) $(TOP_SPEF)
 sdc: $(foreach mode,func shift,constraints/$(TOP).$(mode).sdc)
 
 handoff: gds lef liberty netlist spef sdc
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(TOP_GDS) $(TOP_LEF) $(TOP_LIBS) $(TOP_SPEF) $(HANDOFF)
+	cp $(TOP_GDS) $(TOP_VIEWS) $(HANDOFF)
+	cp $(TOP_SPEF) $(HANDOFF)/$(TOP).spef
 	cp $(TOP_FINAL).v $(HANDOFF)/$(TOP).v
 	cp $(foreach mode,func shift,constraints/$(TOP).$(mode).sdc) $(HANDOFF)
-	cp $(TILE_GDS) $(TILE_DIR)/$(TILE).lef $(TILE_VIEWS) $(HANDOFF)
+	cp $(TILE_GDS) $(TILE_VIEWS) $(HANDOFF)
+	cp $(TILE_FINAL).v $(HANDOFF)/$(TILE).v
+	cp $(TILE_SPEF) $(HANDOFF)/$(TILE).spef
 
 # full sign-off from a clean checkout
 OWN_CHECKS ?= layout-check check-reset-x check-reset-random check-scan check-flat-timing check-claim-loop
@@ -252,7 +255,7 @@ OWN_CHECKS ?= layout-check check-reset-x check-reset-random check-scan check-fla
 # every level and check runs, whatever failed before it
 signoff:
 	$(MAKE) synth
-	$(MAKE) gds netlist
+	$(MAKE) handoff
 	@status=0; \
 	signoff run -j $(THREADS) signoff/$(TILE).toml || status=1; \
 	signoff run -j $(THREADS) signoff/$(TOP).toml || status=1; \

@@ -3,9 +3,19 @@ batanghari-tau: integration notes
 ==================================
 
 batanghari-tau is delivered as a hardened block: one GDS with the eight
-tile instances merged in, its LEF abstract, Liberty views at the slow and
-fast corners, the gate netlist, SPEF and the sign-off SDC for each mode.
-This note lists what the chip must provide around it.
+tile instances merged in, its LEF abstract, Liberty timing models at the
+slow, typical and fast corners, the gate netlist, SPEF and the sign-off
+SDC for each mode. The tile's GDS, LEF, timing models, netlist and SPEF
+come with it for timing the block flat. ``make handoff`` collects these
+files in ``build/handoff``. This note lists what the chip must provide
+around it.
+
+Each timing model is written with only its own corner loaded, from the
+functional constraints with ``scan_en`` left free and without input
+driving cells, so it holds the shift paths too. The multicycle paths of
+``scan_en`` are left out of the models, which time it as a single-cycle
+input and are pessimistic there. The layout has one extraction corner,
+so one SPEF serves every corner.
 
 Clocks
 ======

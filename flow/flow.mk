@@ -38,7 +38,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: FORCE layout-tile layout-top layout-tile-views layout-images layout-check \
+.PHONY: FORCE layout-tile layout-top layout-tile-views layout-top-views layout-images layout-check \
         tile-floorplan tile-place tile-clock tile-route tile-eco tile-gds \
         top-floorplan top-place top-clock top-route top-eco top-gds
 FORCE:
@@ -148,6 +148,17 @@ top-gds: $(TOP_GDS)
 
 $(TOP_GDS): flow/stream_gds.py $(TOP_FINAL).odb $(GDS_LYT) $(GDS_LEFS) $(TOP_GDS_LEFS) $(CELL_GDS) $(TILE_GDS) FORCE
 	$(call run_stream,batanghari_tau,$(TOP_FINAL).def,$(TOP_GDS_LEFS),$(TOP_GDS_ALLOW_EMPTY),$(TILE_GDS))
+
+# top views for integration, each Liberty corner in a session of its own;
+# extraction has one corner, so one SPEF serves all three
+TOP_VIEWS := $(TOP_DIR)/batanghari_tau.lef $(foreach corner,$(VIEW_CORNERS),$(TOP_DIR)/batanghari_tau_$(corner).lib)
+layout-top-views: $(TOP_VIEWS)
+
+$(TOP_DIR)/batanghari_tau.lef: flow/batanghari_tau/abstract.tcl $(TOP_SETUP) $(TOP_FINAL).odb $(TILE_VIEWS) FORCE
+	$(call run_stage,flow/batanghari_tau/abstract.tcl,$(TOP_ENV))
+
+$(TOP_DIR)/batanghari_tau_%.lib: flow/batanghari_tau/views.tcl $(TOP_SETUP) $(TOP_FINAL).odb $(TOP_SDC) $(TILE_VIEWS) FORCE
+	$(call run_stage,flow/batanghari_tau/views.tcl,$(TOP_ENV) CORNERS=$*)
 
 layout-tile: tile-place layout-tile-views
 layout-top: top-place
