@@ -60,6 +60,10 @@ though both passed the bars.
      - 93.3%
      - 75%
      - 3, 23, 92, 97, 99, 105, 106
+   * - top, bench of commit 4d17f47
+     - 93.3%
+     - 90%
+     - 3, 23, 92, 105
 
 The tile bench was extended for the survivors that a test can catch, and
 the default draw then gave the same figures as before (96.7% and 90%,
@@ -126,12 +130,20 @@ alive (96.7% and 95%).
        with its e/gamma in each store slot from 1 to 23
    * - 3, 105
      - tiles 3 and 2: the seed window's load and shift decode
-     - not yet traced. The window feeds the three-prong pairs, so
-       three-prong taus at many list positions of those tiles may.
+     - survive. Mutant 3 reloads the window in every idle cycle, and 105
+       shifts it once more at the end of the seed sweep, after seed 11
+       was evaluated. Until the next event's load rewrites the window,
+       its changed entries stand only for list positions 12 and up,
+       which no hypothesis reads, since the seed count stops at 12. The
+       same mutations in a lone tile also passed all ten tile bench runs
    * - 23
      - region 0: the clock gate of write queue entry 6 ignores the reset
-     - probably none, as mutant 93 of the first draw (data without a
-       reset that a valid bit masks); not yet traced
+     - survives. The entry keeps an older word through a reset. The queue
+       is empty after the reset and fills its entries in order, so entry
+       6 is written again before it can reach the head with the queue not
+       empty. Until then it drives only the SRAM's address and data pins
+       with the chip select and write enable low, as mutant 93 of the
+       first draw
    * - 27
      - tile 4: bit 14 of the second strip's mass stuck at 1 in the low
        bound test
@@ -139,22 +151,57 @@ alive (96.7% and 95%).
        ``mass_strip_lo`` in each of the four strip places
    * - 92
      - region 5: the feeder's west copy taken in every cycle
-     - not yet traced
+     - survives, for any input. The copy is read only in the cycle after
+       a word was read, and in that cycle both designs took the same
+       value. An induction proof of the feeder against its mutant (Yosys
+       ``sat -tempinduct``, all inputs free) passed at length 2
    * - 97
-     - tile 0: the calibration write select with ``cfg_valid`` inverted
-     - a distinct factor in each calibration entry of tile 0 and a tau
-       of each mode and bin through it
+     - tile 0: the calibration write select of entry 22 with
+       ``cfg_valid`` inverted
+     - caught by ``apply``, which now writes a distinct factor into every
+       calibration entry, applies them, and sends a tau of each mode and
+       bin through every region. Before, tile 0 never sent a three-prong
+       in bin 6, the entry that the mutant leaves at its reset value
    * - 99
-     - tile 1: the order bit of a pair with slot 22, as mutant 108 of the
+     - tile 1: the order bit of slots 0 and 22, as mutant 108 of the
        tile
-     - an event with 23 hadrons in tile 1, as the tile's ``order`` run
-       has
+     - caught by ``border``, which now sends in each tile a full store
+       whose 23rd own hadron replaces a border candidate that was ordered
+       against the first hadron in slot 0. The model's swap option
+       confirms that the taus change
    * - 106
      - the merge buffer count of tile 2 ignores the reset
-     - a reset while tile 2's buffer holds taus
+     - caught by ``resets``, which now asserts ``rst_n`` while tile 2's
+       buffer holds one, two and three words, each followed by a single
+       weak tau in region 2
 
 Most of the top's survivors lie in one tile instance. The tile bench
 covers the tile's logic, but the top bench sends only some kinds of event
-through each tile, so a mutant in one copy can pass. The seven that are
-left (3, 23, 92, 97, 99, 105 and 106) were not answered and stay open in
-the list of the README.
+through each tile, so a mutant in one copy can pass. Events added to the
+``apply``, ``border`` and ``resets`` runs (commits 6dfc720, fd9f71a and
+4d17f47) caught 97, 99 and 106. Each of the three was applied by hand to
+a scratch copy of the RTL, where the old run passed and the new one
+failed. The draw then gave 93.3% and 90%, with 3, 23, 92 and 105 alive,
+and the default draw gave 96.7% and 95% with 28 and 93 alive, as before.
+The bench step took 169 s, against 164 s before.
+
+The four that survive were traced in the RTL and probed. Each mutation
+was applied by hand to its one instance in a scratch copy, and the
+command's bench passed all 16 items with each. The original and the
+mutated RTL, all four mutations on, were then simulated side by side
+under the unchanged bench, comparing the top's outputs (tau words, AXI
+responses and read data), the outputs of tiles 2 and 3, region 5's lanes
+and region 0's SRAM writes in every cycle. All 12 top runs passed with no
+mismatch while the mutated state differed (in ``workload``, tile 3's seed
+window in 1,316 cycles and tile 2's in 1,432). The same comparison of the
+lone tile with mutants 3 and 105 passed all seven tile runs. Mutant 92 is
+also proven equivalent at the feeder's outputs. Mutants 3, 105 and 23
+rest on the arguments in the table and on simulation. For 23 a simple
+induction fails, because an unreachable queue state can persist, and no
+deeper proof was run.
+
+The three resets of ``resets`` that catch 106 come 63, 64 and 76 idle
+cycles after an isolated event, windows of one or two cycles that a probe
+in a scratch copy of the bench found. The run does not check that the
+buffer holds words when the reset arrives, so a change of the block's
+latency could move the resets out of those windows without a failure.
