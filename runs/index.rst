@@ -230,6 +230,26 @@ cells.
      - 0 (460 of 2,300 windows)
      - 11,603.3
      - ``signoff-3.rst``
+   * - clean-signoff-2
+     - tile, rebuilt from a clean checkout
+     - ``make signoff`` on commit 4f6395d, SIGNOFF PASS
+     - +43.2
+     - 0
+     - +10.6 (FF)
+     - 
+     - 0 (36 of 140 windows)
+     - 8,361.7
+     - ``signoff-4.rst``, ``excerpts/tau_tile.signoff-4.txt``
+   * - clean-signoff-2
+     - top, rebuilt from a clean checkout, with the hand-off views
+     - ``make signoff`` on commit 4f6395d, SIGNOFF PASS
+     - +15.0
+     - 0
+     - +10.8 (FF)
+     - 
+     - 0 (460 of 2,300 windows)
+     - 11,603.3
+     - ``signoff-4.rst``, ``excerpts/batanghari_tau.signoff-4.txt``
    * - review-1
      - tile, at clean-signoff-1
      - DRC draws of seeds 2 to 9, mutant draw of seed 2
