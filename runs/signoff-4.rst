@@ -21,12 +21,12 @@ and the run ended without an error from make.
      - 49,985 tile cells, 46,064 top cells with the tiles as black boxes
    * - tile layout to GDS, LEF and views
      - 2.5 min
-     - the DEF of the ECO stage equals that of clean-signoff-1 byte for
-       byte
+     - the DEF of the ECO stage equals, byte for byte, that of the
+       working build folder, whose figures equal clean-signoff-1's
    * - top layout to GDS, LEF and views
      - 4.5 min
-     - the same DEF; the three timing models equal, byte for byte, those
-       written earlier from the layout of clean-signoff-1
+     - the same; the three timing models equal, byte for byte, those
+       written earlier from the working build folder's layout
    * - ``signoff run -j 8 signoff/tau_tile.toml``
      - 14 min
      - SIGNOFF PASS, 28 checks passed
