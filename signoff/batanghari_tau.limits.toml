@@ -76,3 +76,7 @@ max = 84
 [[goal]]
 figure = "bench_event_interval_cycles"       # cycles between events in the sustained workload run
 max = 24
+
+[[goal]]
+figure = "die_area_um2"                      # the outline at RTL freeze: 1142.4 x 199.8 um, the strip that the tiles' 58% starting utilization gives
+max = 228300

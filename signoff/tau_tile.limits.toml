@@ -29,3 +29,7 @@ max = 60
 [[goal]]
 figure = "bench_event_interval_cycles"       # cycles between events in the sustained workload run
 max = 24
+
+[[goal]]
+figure = "die_area_um2"                      # the outline at RTL freeze: 130.0 x 99.6 um, 58% starting utilization
+max = 12960
