@@ -37,9 +37,11 @@ Both resets are synchronous and active low. ``rst_n`` must be held for
 at least 16 ``clk`` cycles and ``s_axi_aresetn`` for at least 4
 ``axi_clk`` cycles; the interface specification gives what each does.
 
-After ``rst_n`` the regionizer must restart all eight region streams at
-one crossing, since the streams carry no event number. An ingress that
-sees a stream in mid-event when ``rst_n`` ends drops that event's tail.
+A reset clears the framing of every region stream, and words sent during
+``rst_n`` are dropped. After ``rst_n`` the regionizer must start all
+eight streams with the first word of one common crossing, since the
+streams carry no event number, and must not finish an event that the
+reset cut short.
 
 Ports and pin sides
 ===================

@@ -374,13 +374,13 @@ the register file has not yet performed completes with response SLVERR
 (read data 0) and changes no register; one already performed completes
 with OKAY.
 
-While ``rst_n`` is low, each ingress still follows its stream's framing:
-a word without ``last`` marks the stream as mid-event, a word with
-``last`` or a cycle without a word marks it as between events. After
-``rst_n`` rises, an ingress whose stream is mid-event drops words up to
-and including the next ``last``. The regionizer must restart all eight
-streams at one crossing after ``rst_n``, since the streams carry no
-event number.
+A reset clears each ingress's framing. The first word that comes after
+``rst_n`` rises starts a region-event, whatever the stream sent during the
+reset, and every word sent while ``rst_n`` was low is dropped. The
+regionizer must therefore start all eight streams after ``rst_n`` with the
+first word of one common crossing, since the streams carry no event
+number. A stream that was in mid-event when the reset came must not send
+the rest of that event afterwards.
 
 ``s_axi_aresetn`` alone clears the AXI handshake state (``BVALID`` and
 ``RVALID`` low) and keeps every register. A transfer that the register

@@ -48,7 +48,6 @@ module tau_ingress (
   end
 
   // event state
-  logic        skip;
   logic        in_event;
   logic        event_cut;
   logic        event_lost;
@@ -81,7 +80,7 @@ module tau_ingress (
   logic other_odd;
   logic shared;
 
-  assign accept        = word_valid && !skip;
+  assign accept        = word_valid;
   assign first         = accept && !in_event;
   assign cut_now       = first ? slot_busy && !slot_cut : event_cut;
   assign drop          = first ? slot_busy : (event_cut || event_lost);
@@ -188,7 +187,6 @@ module tau_ingress (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      skip                <= word_valid && !word_last;
       in_event            <= 1'b0;
       event_cut           <= 1'b0;
       event_lost          <= 1'b0;
@@ -201,10 +199,6 @@ module tau_ingress (
       cut_event_pulse     <= 1'b0;
       cut_candidate_pulse <= 1'b0;
     end else begin
-      if (word_valid && word_last) begin
-        skip <= 1'b0;
-      end
-
       if (first) begin
         event_cut  <= slot_busy && !slot_cut;
         event_lost <= slot_busy && slot_cut;
