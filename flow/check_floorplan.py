@@ -561,6 +561,14 @@ def check_top_macros(checks, design, sizes, lef_pins, target):
                  f"{len(tiles)} tiles at y {sorted(rows)}, regions west to east: {west_to_east}")
     orients = {comps[t]["orient"] for t in tiles}
     checks.check(orients == {"N"}, "tile orientation", f"{', '.join(sorted(orients))}")
+
+    # a FinFET array cannot be turned by 90 degrees, so a macro may only be
+    # flipped or rotated by 180 (R0, R180, MX, MY)
+    turned = [f"{name} ({comps[name]['orient']})" for name in tiles + srams
+              if comps[name]["orient"] not in ("N", "S", "FN", "FS")]
+    checks.check(not turned, "macro orientation",
+                 f"{len(tiles) + len(srams) - len(turned)} of {len(tiles) + len(srams)} macros in R0, R180, MX or MY"
+                 + ("" if not turned else "; turned: " + ", ".join(turned[:4])))
     channels = [boxes[b][0] - boxes[a][2] for a, b in zip(tiles, tiles[1:])]
     checks.check(max(channels) <= target["channel_max"] and min(channels) > 0, "channels",
                  f"{min(channels):.2f} to {max(channels):.2f} um between tiles (at most {target['channel_max']:.0f})")
