@@ -65,6 +65,20 @@ def main():
             if EXCEPTION.match(line) and args.pattern in line:
                 failures.append(f"exception at {path}:{number}: {line.strip()}")
 
+    # the path as the timer reports it
+    start = re.search(r"^Startpoint:\s*(\S+)", report, re.M)
+    end = re.search(r"^Endpoint:\s*(\S+)", report, re.M)
+    data = report.split("data arrival time")[0]
+    cells = re.findall(r"^\s*[-\d.]+\s+[-\d.]+\s+[\^v]\s+(\S+)/\S+\s+\((\S+)\)", data, re.M)
+    if start is None or end is None or not cells:
+        failures.append(f"no start point, end point or cells in {args.report}")
+    else:
+        launch = [index for index, (name, _) in enumerate(cells) if name == start.group(1)]
+        logic = [name for name, _ in cells[launch[-1] + 1:] if name != end.group(1)] if launch else []
+        print(f"claim_loop_start {start.group(1)}")
+        print(f"claim_loop_end {end.group(1)}")
+        print(f"claim_loop_logic_levels {len(logic)}")
+
     print(f"claim_loop_slack_ps {slack:.1f}")
     print(f"claim_loop_registers {registers}")
     for failure in failures:
