@@ -235,7 +235,7 @@ lef: $(TILE_DIR)/$(TILE).lef $(TOP_DIR)/$(TOP).lef
 liberty: $(TILE_VIEWS) $(TOP_VIEWS)
 netlist: $(TILE_FINAL).v $(TOP_FINAL).v
 spef: $(TILE_SPEF) $(TOP_SPEF)
-sdc: $(foreach mode,func shift,constraints/$(TOP).$(mode).sdc)
+sdc: $(foreach level,$(LEVELS),$(foreach mode,func shift,constraints/$(level).$(mode).sdc))
 
 handoff: gds lef liberty netlist spef sdc
 	rm -rf $(HANDOFF)
@@ -247,8 +247,14 @@ handoff: gds lef liberty netlist spef sdc
 	cp $(TILE_GDS) $(TILE_VIEWS) $(HANDOFF)
 	cp $(TILE_FINAL).v $(HANDOFF)/$(TILE).v
 	cp $(TILE_SPEF) $(HANDOFF)/$(TILE).spef
+	cp $(foreach mode,func shift,constraints/$(TILE).$(mode).sdc) $(HANDOFF)
+	cd $(HANDOFF) && for file in $$(ls | grep -v '^MANIFEST$$'); do \
+	  printf '%s %s %s\n' "$$file" "$$(stat -c %s $$file)" "$$(sha256sum $$file | cut -c1-64)"; \
+	done > MANIFEST
 
-# full sign-off from a clean checkout
+# full sign-off from a clean checkout; SIGNOFF_FLAGS=--release applies the
+# release bars, and --record writes runs/signoff.csv
+SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= layout-check check-reset-x check-reset-random check-scan check-flat-timing check-claim-loop
 
 .PHONY: signoff
@@ -257,8 +263,8 @@ signoff:
 	$(MAKE) synth
 	$(MAKE) handoff
 	@status=0; \
-	signoff run -j $(THREADS) signoff/$(TILE).toml || status=1; \
-	signoff run -j $(THREADS) signoff/$(TOP).toml || status=1; \
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/$(TILE).toml || status=1; \
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/$(TOP).toml || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
