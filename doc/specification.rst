@@ -546,7 +546,8 @@ channels of 9.9 to 10.5 um, a west column of about 25 um and the 84 um
 SRAM band give a die of 1142.4 by 199.8 um, an aspect ratio of 5.7.
 
 The outline that the tiles' 58% starting utilization gives, as laid out
-and measured on the final stage of each level:
+and measured on the final stage of each level, is the one reported at RTL
+freeze. Its area is a goal of sign-off at each level (``die_area_um2``):
 
 .. list-table::
    :header-rows: 1
@@ -554,16 +555,19 @@ and measured on the final stage of each level:
    * - Level
      - Die (um)
      - Die area (um²)
+     - Goal (um²)
      - Core area (um²)
      - Utilization
    * - tile
      - 130.032 x 99.630
      - 12,955
+     - at most 12,960
      - 12,464
      - 57.9% at the floorplan, 67.5% routed
    * - top
      - 1142.424 x 199.800
      - 228,256
+     - at most 228,300
      - 225,362
      - 56.4% routed, tiles and SRAMs included
 
