@@ -159,3 +159,62 @@ check-claim-loop:
 	@$(PYTHON) tests/claim_loop.py --summary $(CLAIM_SUMMARY) --report $(CLAIM_REPORT) \
 	  --sdc $(CLAIM_SDC) > $(CHECKS_DIR)/claim_loop.log 2>&1 \
 	$(call judge,$(CHECKS_DIR)/claim_loop.log,CLAIM LOOP PASS)
+
+# timing models for integration against the routed layouts they came from,
+# each level, corner and source in a session of its own; the top is timed
+# flat, and scan_en also in the shift mode
+VIEWS_DIR ?= $(CHECKS_DIR)/views
+VIEW_LEVELS ?= $(TILE) $(TOP)
+VIEW_CHECK_CORNERS ?= ss tt ff
+VIEW_SHIFT_CORNERS ?= ss ff
+VIEW_JOBS ?= 1
+VIEW_MODEL_DIR.$(TILE) ?= $(TILE_DIR)
+VIEW_MODEL_DIR.$(TOP) ?= $(TOP_DIR)
+VIEW_SDC.$(TILE) ?= $(TILE_SDC)
+VIEW_SDC.$(TOP) ?= $(TOP_SDC)
+VIEW_SDC.shift ?= constraints/$(TOP).shift.sdc
+VIEW_INPUTS.$(TILE) = NETLIST=$(TILE_FINAL).v SPEF=$(TILE_SPEF)
+VIEW_INPUTS.$(TOP) = NETLIST=$(TOP_FINAL).v SPEF=$(TOP_SPEF) TILE_NETLIST=$(TILE_FINAL).v TILE_SPEF=$(TILE_SPEF)
+VIEW_SESSIONS := $(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CHECK_CORNERS),\
+	$(foreach source,model layout,view-timing-$(level)-$(corner)-$(source)))) \
+	$(foreach corner,$(VIEW_SHIFT_CORNERS),view-timing-$(TOP)-$(corner)-shift)
+VIEW_PREPARED := $(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CHECK_CORNERS),view-prepare-$(level)-$(corner)))
+view_level = $(word 3,$(subst -, ,$(1)))
+view_corner = $(word 4,$(subst -, ,$(1)))
+view_source = $(word 5,$(subst -, ,$(1)))
+view_model = $(VIEW_MODEL_DIR.$(call view_level,$(1)))/$(call view_level,$(1))_$(call view_corner,$(1)).lib
+view_session = $(VIEWS_DIR)/$(call view_level,$(1))-$(call view_corner,$(1))
+
+.PHONY: check-views $(VIEW_SESSIONS) $(VIEW_PREPARED)
+
+# every session runs, whatever failed before it, and the comparison counts a
+# session without its rows as failed
+check-views:
+	@rm -rf $(VIEWS_DIR)
+	@mkdir -p $(VIEWS_DIR)
+	@$(MAKE) --no-print-directory -k -j $(VIEW_JOBS) $(VIEW_SESSIONS); status=$$?; \
+	$(PYTHON) flow/view_models.py compare \
+	  $(foreach level,$(VIEW_LEVELS),$(foreach corner,$(VIEW_CHECK_CORNERS),--pair $(level) $(corner) \
+	    $(VIEWS_DIR)/$(level)-$(corner)/model.txt $(VIEWS_DIR)/$(level)-$(corner)/layout.txt)) \
+	  $(foreach corner,$(VIEW_SHIFT_CORNERS),--shift $(TOP) $(corner) $(VIEWS_DIR)/$(TOP)-$(corner)/shift.txt) \
+	  --out $(VIEWS_DIR)/summary.txt; compare=$$?; \
+	test $$status -eq 0 -a $$compare -eq 0
+
+$(VIEW_PREPARED):
+	@mkdir -p $(call view_session,$@)
+	@$(PYTHON) flow/view_models.py prepare --model $(call view_model,$@) --design $(call view_level,$@) \
+	  --out $(call view_session,$@)
+
+$(foreach session,$(VIEW_SESSIONS),$(eval $(session): view-prepare-$(call view_level,$(session))-$(call view_corner,$(session))))
+
+$(VIEW_SESSIONS):
+	@PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=$(call view_level,$@) CORNERS=$(call view_corner,$@) \
+	CONDITIONS=$(call view_session,$@)/conditions.tcl RESULTS=$(call view_session,$@)/$(call view_source,$@).txt \
+	$(if $(filter model,$(call view_source,$@)), \
+	  SOURCE=model SDC=$(VIEW_SDC.$(call view_level,$@)) MODEL=$(call view_model,$@) \
+	  WRAPPER=$(call view_session,$@)/wrapper.v, \
+	  SOURCE=layout $(VIEW_INPUTS.$(call view_level,$@)) \
+	  $(if $(filter shift,$(call view_source,$@)),SDC=$(VIEW_SDC.shift) FREE_INPUTS=scan_en, \
+	    SDC=$(VIEW_SDC.$(call view_level,$@)))) \
+	$(PNR) flow/view_timing.tcl > $(call view_session,$@)/$(call view_source,$@).log 2>&1 \
+	$(call judge,$(call view_session,$@)/$(call view_source,$@).log,VIEW TIMING DONE)
