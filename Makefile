@@ -255,7 +255,7 @@ handoff: gds lef liberty netlist spef sdc
 # full sign-off from a clean checkout; SIGNOFF_FLAGS=--release applies the
 # release bars, and --record writes runs/signoff.csv
 SIGNOFF_FLAGS ?=
-OWN_CHECKS ?= layout-check check-reset-x check-reset-random check-scan check-flat-timing check-claim-loop
+OWN_CHECKS ?= layout-check check-reset-x check-reset-random check-scan check-flat-timing check-claim-loop check-views
 
 .PHONY: signoff
 # every level and check runs, whatever failed before it
