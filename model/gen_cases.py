@@ -8,8 +8,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from tau_model import (  # noqa: E402
     ADDRESS_BORDER, ADDRESS_CONTROL, ADDRESS_CUT_CANDIDATES, ADDRESS_CUT_EVENTS, ADDRESS_ID,
-    ADDRESS_STATUS, ADDRESS_TILE, CAL_BASE, CHARGED, ELECTRON, FRAME_CYCLES, MUON, NEUTRAL,
-    PHOTON, NUM_STRIPS, REGIONS, STORE_SLOTS, THREE_PRONG_PAIRS, Candidate, RegionSram,
+    ADDRESS_STATUS, ADDRESS_TILE, CAL_BASE, CHARGED, ELECTRON, FRAME_CYCLES, MAX_SEEDS, MUON,
+    NEUTRAL, PHOTON, NUM_STRIPS, REGIONS, STORE_SLOTS, THREE_PRONG_PAIRS, Candidate, RegionSram,
     TileConfig, TopModel, dr2, encode_candidate, fill_store, global_tau, mass_term, run_tile, sat,
     signed, tile_register_indices)
 
@@ -28,6 +28,13 @@ LOST_AGE = 48
 # buffer, and the last a cycle after the twelfth word, with three, ahead of the
 # flush that empties the buffers.
 MERGE_RESETS = ((63, "lost"), (64, "lost"), (76, "sent"))
+
+# The specification's limit for the block latency, from an event's last region
+# word at the ports to its last tau word.
+BLOCK_LATENCY = 84
+
+# dense events at the end of the workload runs
+DENSE_EVENTS = 8
 
 
 def write_case(directory, name, stimulus, stimulus_digits, expected):
@@ -130,6 +137,92 @@ def global_event(rng, taus=(0, 2), occupancy=(10, 24), border_bias=0.3):
         content[region] += [pileup_candidate(rng) for _ in range(target - len(content[region]))]
         rng.shuffle(content[region])
     return content
+
+
+# dense events
+
+# Seed list positions go round a pentagon, a step further in eta and phi each
+# round. A seed and its partners at positions p+1 to p+4 then lie 3 to 9 steps
+# apart, and a seed's six three-prong masses differ by a factor of at most
+# about 2, well inside the factor of 5 that the mass window spans.
+PENTAGON = ((0, 4), (-4, 1), (-2, -3), (2, -3), (4, 1))
+
+# Charges of list positions 0 to 11. No pattern gives all 52 three-prong
+# hypotheses of a full list a charge sum of +1 or -1. Each of these gives 49,
+# and the first two miss different ones, (1,2) at positions 1, 4 and 7 and at
+# positions 2, 5 and 8.
+DENSE_CHARGES = ((0, 1, 1, 1, 0, 0, 0, 1, 1, 1, 0, 0),
+                 (0, 0, 1, 1, 1, 0, 0, 0, 1, 1, 1, 0),
+                 (1, 1, 0, 0, 0, 1, 1, 1, 0, 0, 0, 1),
+                 (1, 0, 0, 0, 1, 1, 1, 0, 0, 0, 1, 1))
+
+
+def dense_hadrons(rng, charges):
+    """24 charged hadrons in ascending pT, away from the region's borders. The 12
+    strongest form a full seed list on the pentagon round, the 12 weaker ones lie
+    in their isolation cone."""
+    for _ in range(1000):
+        eta, phi = rng.randint(-200, 200), rng.randint(-55, 55)
+        pts = [rng.randint(130, 220)]
+        for _ in range(MAX_SEEDS - 1):
+            pts.append(pts[-1] - rng.randint(1, 3))
+        seeds = [Candidate(pt, eta + PENTAGON[p % 5][0] + p // 5,
+                           phi + PENTAGON[p % 5][1] + p // 5, CHARGED, charges[p])
+                 for p, pt in enumerate(pts)]
+        weak = [Candidate(pt, eta + rng.randint(-40, 40), phi + rng.randint(-12, 12), CHARGED,
+                          rng.randint(0, 1))
+                for pt in sorted(rng.sample(range(30, pts[-1]), STORE_SLOTS - MAX_SEEDS))]
+        hadrons = weak + seeds[::-1]
+        if dense_list(run_tile(region_frame(hadrons)), strict=False):
+            return hadrons
+    raise RuntimeError("no dense region")
+
+
+def dense_list(result, strict=True):
+    """The (position, pair) of every valid three-prong hypothesis of a dense tile
+    result. The store must hold 24 own hadrons that arrived in ascending pT, the
+    seed list must be full, and every three-prong hypothesis must have both prongs
+    in the seed's signal cone and its mass in the window. Otherwise None, or an
+    error when strict."""
+    config = DEFAULT
+    problems = []
+    store = result.store
+    if any(c is None or not c.is_charged or c.lane != "own" for c in store):
+        problems.append("store not 24 own hadrons")
+    elif [c.pt for c in sorted(store, key=lambda c: c.arrival)] != sorted(c.pt for c in store) \
+            or len({c.pt for c in store}) != STORE_SLOTS:
+        problems.append("hadrons not in ascending pT")
+    seeds = result.seeds
+    if len(seeds) != MAX_SEEDS or min(s.pt for s in seeds) < config.seed_min_pt:
+        problems.append("seed list not full")
+    valid = set()
+    for p, hypotheses in enumerate(result.hypotheses if not problems else []):
+        for offset, (i, j) in enumerate(THREE_PRONG_PAIRS):
+            if p + j >= len(seeds):
+                continue
+            h = hypotheses[NUM_STRIPS + 1 + offset]
+            s, a, b = seeds[p], seeds[p + i], seeds[p + j]
+            if h.mode != 2 or h.slots != {s.slot, a.slot, b.slot}:
+                problems.append(f"hypothesis {h.index} of position {p} not its prongs")
+            elif dr2(s, a) > config.signal_cone2 or dr2(s, b) > config.signal_cone2:
+                problems.append(f"pair {(i, j)} of position {p} out of the signal cone")
+            elif not config.mass_three_lo <= h.mass <= config.mass_three_hi:
+                problems.append(f"pair {(i, j)} of position {p} mass {h.mass} out of the window")
+            elif h.valid:
+                valid.add((p, offset))
+    if problems:
+        if strict:
+            raise RuntimeError("dense event: " + "; ".join(problems))
+        return None
+    return valid
+
+
+def check_dense_coverage(name, valid):
+    """Every three-prong hypothesis of a full list is valid in some dense event."""
+    every = {(p, offset) for p in range(MAX_SEEDS) for offset, (i, j) in enumerate(THREE_PRONG_PAIRS)
+             if p + j < MAX_SEEDS}
+    if valid != every:
+        raise RuntimeError(f"{name}: {len(every - valid)} three-prong hypotheses never valid")
 
 
 # tile bench
@@ -239,6 +332,13 @@ def tile_workload(rng):
     for _ in range(150):
         content = global_event(rng)
         bench.frame(tile_frame(rng, content, rng.randrange(REGIONS)))
+
+    # dense frames back to back
+    valid = set()
+    for event in range(DENSE_EVENTS):
+        hadrons = dense_hadrons(rng, DENSE_CHARGES[event % len(DENSE_CHARGES)])
+        valid |= dense_list(bench.frame(region_frame(hadrons)))
+    check_dense_coverage(bench.name, valid)
     return bench
 
 
@@ -891,6 +991,16 @@ class TopBench:
         """The next event to complete leaves at least `cycles` after the one before it."""
         self.line(9, (len(self.kept) + len(self.model.results)) << 32 | cycles)
 
+    def latency(self, later, cycles):
+        """The event `later` places after the next to complete takes at most `cycles`
+        from its last region word to its last tau word."""
+        self.line(10, (len(self.kept) + len(self.model.results) + later) << 32 | cycles)
+
+    def interval(self, later, cycles):
+        """The event `later` places after the next to complete sends its last tau
+        word at most `cycles` after the one before it."""
+        self.line(11, (len(self.kept) + len(self.model.results) + later) << 32 | cycles)
+
     def axi_write(self, address, data, wstrb=0xF):
         if self.model.registers.write(address, data, wstrb):
             self.check_apply()
@@ -985,6 +1095,21 @@ def top_workload(rng):
     bench = TopBench("workload")
     bench.idle(20)
     bench.send(realistic_events(rng, 120, border_bias=0.4))
+
+    # dense events back to back, within the block latency and the event interval
+    for event in range(DENSE_EVENTS):
+        bench.latency(event, BLOCK_LATENCY)
+        if event:
+            bench.interval(event, FRAME_CYCLES)
+    contents = [[dense_hadrons(rng, DENSE_CHARGES[(event + r) % len(DENSE_CHARGES)])
+                 for r in range(REGIONS)] for event in range(DENSE_EVENTS)]
+    bench.send([[region_words(rng, content[r], 0.0) for r in range(REGIONS)]
+                for content in contents])
+    valid = set()
+    for result in bench.model.results[-DENSE_EVENTS:]:
+        for tile in result.tiles:
+            valid |= dense_list(tile)
+    check_dense_coverage(bench.name, valid)
     return bench
 
 

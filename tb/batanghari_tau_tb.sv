@@ -30,6 +30,8 @@ module batanghari_tau_tb;
   localparam logic [3:0] OP_APPLY_WAIT = 4'h7;
   localparam logic [3:0] OP_AXI_RESET  = 4'h8;
   localparam logic [3:0] OP_SPACING    = 4'h9;
+  localparam logic [3:0] OP_LATENCY    = 4'ha;
+  localparam logic [3:0] OP_INTERVAL   = 4'hb;
   localparam logic [3:0] OP_END        = 4'hf;
 
   localparam logic [1:0] RESP_OKAY   = 2'b00;
@@ -194,7 +196,10 @@ module batanghari_tau_tb;
   int           burst_position;
   int           bursts_since_reset;
   int           min_spacing [int];
+  int           latency_bound [int];
+  int           interval_bound [int];
   int           previous_first;
+  int           previous_last;
 
   // event timing
   int           region_events [REGIONS];
@@ -680,6 +685,7 @@ module batanghari_tau_tb;
   always @(posedge clk) begin
     int index;
     int latency;
+    int event_number;
 
     if (cycle > watchdog_limit && watchdog_limit > 0 && !finished)
       fail("watchdog: the run did not finish");
@@ -714,9 +720,20 @@ module batanghari_tau_tb;
         if (burst_position == 0) bursts_seen++;
 
         if (burst_position == 0) begin
+          event_number = seen_count / TAU_WORDS - 1;
+          if (interval_bound.exists(event_number) && cycle - previous_last > interval_bound[event_number])
+            fail($sformatf("event %0d ended %0d cycles after the previous one, expected at most %0d",
+                           event_number, cycle - previous_last, interval_bound[event_number]));
+          previous_last = cycle;
+
           index = bursts_since_reset % EVENT_RING;
+          if (latency_bound.exists(event_number) && event_regions[index] != REGIONS)
+            fail($sformatf("event %0d has a latency bound but no input time", event_number));
           if (event_regions[index] == REGIONS) begin
             latency = cycle - event_input[index];
+            if (latency_bound.exists(event_number) && latency > latency_bound[event_number])
+              fail($sformatf("event %0d took %0d cycles from its last region word, expected at most %0d",
+                             event_number, latency, latency_bound[event_number]));
             if (latency > max_latency) max_latency = latency;
             if (logged_events < EVENT_LOG) begin
               logged_input[logged_events] = event_input[index];
@@ -819,6 +836,8 @@ module batanghari_tau_tb;
           repeat (int'(word[31:0])) step_idle();
         end
         OP_SPACING: min_spacing[int'(word[63:32])] = int'(word[31:0]);
+        OP_LATENCY: latency_bound[int'(word[63:32])] = int'(word[31:0]);
+        OP_INTERVAL: interval_bound[int'(word[63:32])] = int'(word[31:0]);
         OP_AXI_RESET: begin
           if (word[31:0] < AXI_RESET_MIN)
             fail($sformatf("s_axi_aresetn shorter than %0d cycles at line %0d", AXI_RESET_MIN, line));
@@ -1287,6 +1306,7 @@ module batanghari_tau_tb;
     checking = 1'b0;
     seen_count = 0;
     burst_position = 0;
+    previous_last = 0;
     max_latency = -1;
     logged_events = 0;
     epoch = 0;
@@ -1357,7 +1377,7 @@ module batanghari_tau_tb;
           OP_CYCLE:          total += 1;
           OP_IDLE, OP_RESET: total += int'(word[31:0]);
           OP_AXI_RESET:      total += 2 * int'(word[31:0]);
-          OP_SPACING:        total += 0;
+          OP_SPACING, OP_LATENCY, OP_INTERVAL: total += 0;
           default:           total += 20;
         endcase
       end
