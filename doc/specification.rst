@@ -346,6 +346,19 @@ at most a word every second cycle, and once the slots are full new events
 are cut. The scheduler delays the next read phase while any queue holds
 more than 4 entries.
 
+The spacing that this delay gives after the worst burst follows from the
+queue depth and that threshold. Cycles are counted from a read phase's
+first cycle as cycle 1. The start of a phase passes the scheduler's
+register and the ingress's, so a phase that is started in cycle 23 begins
+in cycle 25, 24 cycles after the one before it. A queue's above-half
+status is registered together with its count. When the worst burst ends
+with the phase's last read, in cycle 23, the queue holds 9 entries after
+it. Writes then take every cycle, so it holds 4 in cycle 29. The scheduler's register
+of the status shows this in cycle 30, and the next phase, started then,
+begins in cycle 32. The event after the worst burst so leaves 31 cycles
+after the event before it, and later if words still arrive after the
+phase and hold the queue above 4.
+
 Read phase and lanes
 --------------------
 

@@ -33,6 +33,17 @@ MERGE_RESETS = ((63, "lost"), (64, "lost"), (76, "sent"))
 # word at the ports to its last tau word.
 BLOCK_LATENCY = 84
 
+# The least spacing of the event after the worst write-queue burst, which the
+# specification derives from the queue depth and the scheduler's threshold.
+WORST_BURST_SPACING = 31
+
+# Idle cycles from the last word of the event being read to the worst burst in
+# the region that starts it last, as measured in simulation. The burst's 16
+# words then enter the write queue in the 15 cycles that end with the read
+# phase's last read, and the queue holds 9 entries after it. The regions
+# before it start one cycle earlier each.
+WORST_BURST_DELAY = 10
+
 # dense events at the end of the workload runs
 DENSE_EVENTS = 8
 
@@ -1782,11 +1793,13 @@ def top_bursts(rng):
                       for charged in (rng.randint(0, 24) for _ in range(REGIONS))]
         bench.send([long_event], spacing=1)
         if burst == 0:
-            # the queues hold more than 4 entries when this read phase ends
-            bench.spacing(25)
+            bench.spacing(WORST_BURST_SPACING)
         lanes = []
         for r in range(REGIONS):
-            lane = [None] * rng.randint(0, 8)
+            delay = rng.randint(0, 8)
+            if burst == 0:
+                delay = WORST_BURST_DELAY - (REGIONS - 1 - r)
+            lane = [None] * delay
             if burst == 0:
                 events = [double_push_event(rng)] + [[hadron_word(rng)] for _ in range(14)]
             elif burst < 6:
