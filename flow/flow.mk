@@ -207,3 +207,45 @@ layout-check:
 	$(PYTHON) flow/check_floorplan.py --level batanghari_tau --results $(TOP_DIR) --def $(CHECK_TOP_DEF) \
 	  --synth-summary $(CHECK_TILE_SUMMARY) --tile-lef $(CHECK_TILE_LEF) || status=1; \
 	exit $$status
+
+# worst paths and clock arrivals of each level's final stage, one timer
+# session at a time, each at one mode and corner and with the tile's views
+# at the top, as sign-off times them
+# OpenROAD runs these sessions because with scan_en held at 0 the layout
+# tool's timer gave the tile's worst setup path 11.7 ps where OpenROAD gives
+# 38.8 ps on the same files
+PATHS_DIR      ?= $(BUILD)/paths
+PATHS_SESSIONS ?= func-ss-setup-10 func-ff-hold-5 shift-ff-hold-5
+PATHS_LEVELS   ?= tau_tile batanghari_tau
+PATHS_INPUTS    = $(TILE_FINAL).def $(TILE_FINAL).spef $(TOP_FINAL).def $(TOP_FINAL).spef $(TILE_DIR)/tau_tile.lef \
+                  $(foreach corner,ss ff,$(TILE_DIR)/tau_tile_$(corner).lib)
+
+.PHONY: report-paths
+report-paths:
+	@for file in $(PATHS_INPUTS); do \
+	  test -f $$file || { echo "paths failed: no $$file"; exit 1; }; \
+	done
+	@status=0; \
+	for level in $(PATHS_LEVELS); do \
+	  mkdir -p $(PATHS_DIR)/$$level; \
+	  for session in $(PATHS_SESSIONS); do \
+	    set -- $$(echo $$session | tr - ' '); mode=$$1; corner=$$2; \
+	    views=; groups=; \
+	    if [ $$level = batanghari_tau ]; then \
+	      views="$(TILE_DIR)/tau_tile.lef $(TILE_DIR)/tau_tile_$$corner.lib"; \
+	      if [ $$mode-$$corner = func-ss ]; then groups=clk; fi; \
+	    fi; \
+	    report=$(PATHS_DIR)/$$level/$$mode-$$corner.rpt; \
+	    echo "paths: $$report"; \
+	    PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$$level MODE=$$mode CORNERS=$$corner SIDE=$$3 COUNT=$$4 \
+	    DEF=$(LAYOUT_DIR)/$$level/5_eco.def SPEF=$(LAYOUT_DIR)/$$level/5_eco.spef \
+	    SDC=constraints/$$level.$$mode.sdc VIEWS="$$views" CLOCK_GROUPS=$$groups REPORT=$$report \
+	    $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/paths.tcl > $${report%.rpt}.log 2>&1; \
+	    if grep -q "^PATHS DONE $$level $$mode $$corner" $${report%.rpt}.log; then \
+	      grep -E '^(setup_ps|hold_ps) ' $$report; \
+	    else \
+	      tail -n 20 $${report%.rpt}.log; echo "paths failed: $$level $$mode $$corner"; status=1; \
+	    fi; \
+	  done; \
+	done; \
+	exit $$status
