@@ -266,6 +266,7 @@ signoff:
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/$(TILE).toml || status=1; \
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/$(TOP).toml || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) report-paths || status=1; \
 	exit $$status
 
 .PHONY: clean
