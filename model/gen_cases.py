@@ -852,7 +852,7 @@ class TopBench:
     def check_slot(self, region, last):
         model = self.model
         k = model.received[region]
-        if model.dropping[region] or k < 16:
+        if k < 16:
             return
         freed = k - 16 < model.next_event
         if (region, k) not in self.first_seen:
@@ -1248,6 +1248,9 @@ def top_resets(rng):
     bench.idle(20)
 
     def mid_event(lengths):
+        """The first words of an event, without its last, up to the cycle before
+        rst_n. The reset clears each ingress's framing, so the rest is never sent and
+        every stream starts after rst_n with the first word of the next crossing."""
         event = realistic_events(rng, 1, occupancy=(20, 24))[0]
         for c in range(max(lengths)):
             bench.cycle([(0, event[r][c]) if c < lengths[r] else None for r in range(REGIONS)])

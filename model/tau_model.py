@@ -522,14 +522,16 @@ class TopModel:
         self.results = []
         self.reset()
 
-    def reset(self, mid_event=None):
-        """mid_event: per region, whether the last reset cycle carried a word without last."""
+    def reset(self):
+        """rst_n: the state after the reset. It clears each ingress's framing, so the
+        first word that word() takes afterwards starts a region-event, whatever the
+        stream sent before or during the reset. Words sent while rst_n is low are
+        dropped and are not passed to word()."""
         self.registers = RegisterFile()
         self.border = BORDER_DEFAULT
         self.config = TileConfig()
         for sram in self.srams:
             sram.reset()
-        self.dropping = list(mid_event or [False] * REGIONS)
         self.partial = [[] for _ in range(REGIONS)]
         self.received = [0] * REGIONS
         self.held = {}
@@ -548,9 +550,6 @@ class TopModel:
         self.config = self.registers.tile.copy()
 
     def word(self, region, last, data, time=0):
-        if self.dropping[region]:
-            self.dropping[region] = not last
-            return
         self.partial[region].append(data)
         if last:
             self.region_event(region, self.partial[region], time)

@@ -5,8 +5,8 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from tau_model import (  # noqa: E402
-    CHARGED, NEUTRAL, PHOTON, RegionSram, RegisterFile, TileConfig, distance, encode_candidate,
-    global_tau, mass_term, merge_taus, run_tile)
+    CHARGED, NEUTRAL, PHOTON, REGIONS, RegionSram, RegisterFile, TileConfig, TopModel, distance,
+    encode_candidate, global_tau, mass_term, merge_taus, run_tile)
 
 
 def frame(own=(), west=(), east=()):
@@ -91,6 +91,22 @@ class Top(unittest.TestCase):
         tiles[2][1] = 150
         merged = merge_taus(tiles)
         self.assertEqual([word >> 24 & 0x7FF for word in merged[:3]], [450, 1170, 450])
+
+    def test_reset_clears_framing(self):
+        model = TopModel()
+        for region in range(REGIONS):
+            if region != 3:
+                model.word(region, 1, 0)
+        model.word(3, 0, encode_candidate(200, 0, 0, CHARGED))
+        model.reset()
+
+        # the first word after the reset starts a region-event in every stream
+        seed = encode_candidate(160, 0, 0, CHARGED)
+        for region in range(REGIONS):
+            model.word(region, 1, seed if region == 3 else 0)
+        self.assertEqual([result.index for result in model.results], [0])
+        self.assertEqual(model.results[0].words[0], global_tau(run_tile(frame([seed])).words[0], 3))
+        self.assertEqual(model.results[0].words[1:], [0] * 11)
 
     def test_wstrb(self):
         registers = RegisterFile()

@@ -1130,8 +1130,10 @@ module batanghari_tau_tb;
       expect_read(ADDR_ID, ID_VALUE, $sformatf("identity after s_axi_aresetn at offset %0d", offset));
     end
 
-    // words during rst_n are dropped and a stream left in mid-event loses
-    // its tail. Hadrons of 50 GeV would each give a tau if they were kept.
+    // Words during rst_n are dropped, and the reset clears the framing of a
+    // stream that it left in mid-event. Hadrons of 50 GeV would each give a tau
+    // if they were kept. Every stream starts with the first word of the same
+    // crossing in the first cycle after rst_n.
     traffic_stop = cycle + 1;
     repeat (DRAIN_CYCLES) step_idle();
     expect_empty = 1'b1;
@@ -1144,12 +1146,6 @@ module batanghari_tau_tb;
         rgn_last[r]  <= c % 4 == 3 && c != CORE_RESET_MIN - 1;
         rgn_data[r]  <= HADRON_50_GEV;
       end
-    end
-    @(negedge clk);
-    for (int r = 0; r < REGIONS; r++) begin
-      rgn_valid[r] <= 1'b1;
-      rgn_last[r]  <= 1'b1;
-      rgn_data[r]  <= HADRON_50_GEV;
     end
     for (int event_index = 0; event_index < 4; event_index++) begin
       @(negedge clk);
