@@ -836,13 +836,16 @@ class TopBench:
                                             self.blocked_until)
         self.seen = len(self.model.results)
 
-    def cycle(self, words):
+    def cycle(self, words, in_reset=False):
+        """in_reset: rst_n is low in this cycle, so the block drops every word."""
         payload = 0
         for region, word in enumerate(words):
             if word is None:
                 continue
             last, data = word
             payload |= (1 << 65 | last << 64 | data) << (66 * region)
+            if in_reset:
+                continue
             self.check_slot(region, last)
             self.model.word(region, last, data, self.time)
             self.last_word = self.time
@@ -931,9 +934,11 @@ class TopBench:
     def drain(self, cycles=600):
         self.idle(cycles)
 
-    def reset(self, cycles=20, axi_cycles=0, merge=None):
+    def reset(self, cycles=20, axi_cycles=0, merge=None, during=None):
         """merge: the latest event is in the merge when rst_n reaches it, "lost" before
-        its first tau word leaves, "sent" after its last."""
+        its first tau word leaves, "sent" after its last. during: per reset cycle, per
+        region a (last, data) word or None, which the streams send while rst_n is low
+        and the block drops; idle streams if None."""
         if self.axi_pending:
             raise ValueError(f"{self.name}: AXI transfers pending at reset")
         for result in self.model.results:
@@ -956,7 +961,14 @@ class TopBench:
         self.last_word = -1000
         if axi_cycles:
             self.line(8, axi_cycles)
-        self.line(4, cycles, cycles)
+        if during is None:
+            self.line(4, cycles, cycles)
+        else:
+            if len(during) != cycles:
+                raise ValueError(f"{self.name}: {len(during)} stream cycles in a reset of {cycles}")
+            self.line(4, 1 << 36 | cycles)
+            for row in during:
+                self.cycle(row, in_reset=True)
         self.model.reset()
 
     def axi_reset(self, cycles=6):
@@ -1319,7 +1331,46 @@ def top_resets(rng):
         weak[2] = [Candidate(rng.randint(30, 50), rng.randint(-50, 50), rng.randint(-50, 50),
                              CHARGED, rng.randint(0, 1))]
         bench.send([[region_words(rng, weak[r], 0.0) for r in range(REGIONS)]])
+
+    # rst_n falls while region 3 sends the fifth word of an event, and its stream
+    # goes on with that event, without last, through the whole reset while the
+    # others idle; once with a word in every reset cycle, once with an idle cycle
+    # in the middle. In the first cycle after rst_n every stream starts with the
+    # first word of the next crossing, and the events that follow must be combined
+    # in step.
+    for gap in (None, 8):
+        bench.drain(300)
+        bench.send(realistic_events(rng, 3))
+        bench.drain(300)
+        bench.stream(cut_region_event(rng, 3, 4))
+        bench.reset(16, during=reset_stream(rng, 3, 16, gap))
+        bench.send(realistic_events(rng, 6))
     return bench
+
+
+def cut_region_event(rng, region, sent):
+    """An event that every region but one sends whole and that region sends only
+    the first `sent` words of, ending in the cycle before rst_n falls."""
+    event = realistic_events(rng, 1, occupancy=(10, 20), garbage=0.0)[0]
+    length = max(len(event[r]) for r in range(REGIONS) if r != region) + 1
+    lanes = [[(int(c == len(event[r]) - 1), word) for c, word in enumerate(event[r])]
+             for r in range(REGIONS)]
+    lanes[region] = [None] * (length - sent) + [(0, word) for word in event[region][:sent]]
+    return lanes
+
+
+def reset_stream(rng, region, cycles, gap=None):
+    """Rows of a reset in which one region sends 50 to 100 GeV hadrons without last,
+    the words of an event that the reset cut, in every cycle but `gap`, and the
+    others idle."""
+    rows = []
+    for c in range(cycles):
+        row = [None] * REGIONS
+        if c != gap:
+            row[region] = (0, encode_candidate(rng.randint(200, 400), rng.randint(-200, 200),
+                                               rng.randint(-80, 80), CHARGED, rng.randint(0, 1)))
+        rows.append(row)
+    return rows
 
 
 def merge_hold_event(rng):

@@ -320,7 +320,7 @@ module batanghari_tau_tb;
         rgn_valid[r] <= 1'b1;
         rgn_last[r]  <= word[66*r+64];
         rgn_data[r]  <= word[66*r +: 64];
-        if (word[66*r+64]) note_region_last(r);
+        if (word[66*r+64] && !in_core_reset()) note_region_last(r);
       end else if (noise != 0) begin
         rgn_valid[r] <= 1'b0;
         rgn_last[r]  <= next_random(stream_random) % 2;
@@ -358,10 +358,10 @@ module batanghari_tau_tb;
     @(negedge clk);
   endtask
 
+  // a case file drives words during rst_n only after a reset line that says so
   task automatic step_cycle(input logic [543:0] word);
     @(negedge clk);
-    if (in_core_reset()) drive_streams_idle();
-    else drive_streams(word);
+    drive_streams(word);
   endtask
 
   // a reset is always scheduled at least one cycle ahead, so this block and
@@ -816,7 +816,8 @@ module batanghari_tau_tb;
           if (word[31:0] < CORE_RESET_MIN)
             fail($sformatf("rst_n shorter than %0d cycles at line %0d", CORE_RESET_MIN, line));
           schedule_core_reset(cycle + 1, int'(word[31:0]));
-          repeat (int'(word[31:0])) step_idle();
+          // with bit 36 the next lines give the streams during the reset
+          if (!word[36]) repeat (int'(word[31:0])) step_idle();
         end
         OP_SPACING: min_spacing[int'(word[63:32])] = int'(word[31:0]);
         OP_AXI_RESET: begin
