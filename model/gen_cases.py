@@ -23,11 +23,13 @@ LOST_AGE = 48
 
 # Idle cycles from the last region word of an isolated event whose regions end
 # together to a reset that reaches the merge while tile 2's buffer holds words,
-# as measured in simulation. The first two reach it a cycle before and in the
-# cycle in which the first tau word would leave, with one and two words in the
-# buffer, and the last a cycle after the twelfth word, with three, ahead of the
-# flush that empties the buffers.
-MERGE_RESETS = ((63, "lost"), (64, "lost"), (76, "sent"))
+# as measured in simulation, and the words that the buffer holds then. The
+# first two reach it a cycle before and in the cycle in which the first tau
+# word would leave, with one and two words in the buffer, and the last a cycle
+# after the twelfth word, ahead of the flush that empties the buffers, with all
+# four: tile 2's words are the weakest, so none leaves its buffer. The bench
+# works the number of words out from the ports and fails when it differs.
+MERGE_RESETS = ((63, "lost", 1), (64, "lost", 2), (76, "sent", 4))
 
 
 def write_case(directory, name, stimulus, stimulus_digits, expected):
@@ -934,11 +936,12 @@ class TopBench:
     def drain(self, cycles=600):
         self.idle(cycles)
 
-    def reset(self, cycles=20, axi_cycles=0, merge=None, during=None):
+    def reset(self, cycles=20, axi_cycles=0, merge=None, buffer_words=0, during=None):
         """merge: the latest event is in the merge when rst_n reaches it, "lost" before
-        its first tau word leaves, "sent" after its last. during: per reset cycle, per
-        region a (last, data) word or None, which the streams send while rst_n is low
-        and the block drops; idle streams if None."""
+        its first tau word leaves, "sent" after its last. buffer_words: the words that
+        tile 2's merge buffer then holds, which the bench checks (0: no check).
+        during: per reset cycle, per region a (last, data) word or None, which the
+        streams send while rst_n is low and the block drops; idle streams if None."""
         if self.axi_pending:
             raise ValueError(f"{self.name}: AXI transfers pending at reset")
         for result in self.model.results:
@@ -962,11 +965,11 @@ class TopBench:
         if axi_cycles:
             self.line(8, axi_cycles)
         if during is None:
-            self.line(4, cycles, cycles)
+            self.line(4, buffer_words << 32 | cycles, cycles)
         else:
             if len(during) != cycles:
                 raise ValueError(f"{self.name}: {len(during)} stream cycles in a reset of {cycles}")
-            self.line(4, 1 << 36 | cycles)
+            self.line(4, 1 << 36 | buffer_words << 32 | cycles)
             for row in during:
                 self.cycle(row, in_reset=True)
         self.model.reset()
@@ -1321,11 +1324,11 @@ def top_resets(rng):
     bench.send(realistic_events(rng, 6))
 
     # rst_n while tile 2's merge buffer holds words, then a single weak tau
-    for idle, merge in MERGE_RESETS:
+    for idle, merge, words in MERGE_RESETS:
         bench.drain(200)
         bench.send([merge_hold_event(rng)], spacing=1)
         bench.idle(idle)
-        bench.reset(16, merge=merge)
+        bench.reset(16, merge=merge, buffer_words=words)
         bench.idle(20)
         weak = [[] for _ in range(REGIONS)]
         weak[2] = [Candidate(rng.randint(30, 50), rng.randint(-50, 50), rng.randint(-50, 50),

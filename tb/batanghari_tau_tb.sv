@@ -20,6 +20,15 @@ module batanghari_tau_tb;
   localparam int AXI_TIMEOUT     = 4000;
   localparam int APPLY_POLLS     = 400;
   localparam int WATCHDOG_MARGIN = 60000;
+  localparam int MERGE_CASES     = 8;
+
+  // design timing behind the merge buffer figure: rst_n reaches the merge
+  // through two registers, the tiles' four words enter the buffers one a cycle
+  // from three cycles before the first tau word is at the port, and the flush
+  // empties the buffers at the end of the cycle after the twelfth word
+  localparam int MERGE_RESET_DELAY = 2;
+  localparam int BUFFER_LEAD       = 3;
+  localparam int BUFFER_WORDS      = 4;
 
   localparam logic [3:0] OP_AXI_WRITE  = 4'h1;
   localparam logic [3:0] OP_CYCLE      = 4'h2;
@@ -195,6 +204,14 @@ module batanghari_tau_tb;
   int           bursts_since_reset;
   int           min_spacing [int];
   int           previous_first;
+  int           last_input;
+
+  // resets that must reach the merge while tile 2's buffer holds words
+  int           merge_cases;
+  int           merge_fall     [MERGE_CASES];
+  int           merge_input    [MERGE_CASES];
+  int           merge_first    [MERGE_CASES];
+  int           merge_intended [MERGE_CASES];
 
   // event timing
   int           region_events [REGIONS];
@@ -320,7 +337,10 @@ module batanghari_tau_tb;
         rgn_valid[r] <= 1'b1;
         rgn_last[r]  <= word[66*r+64];
         rgn_data[r]  <= word[66*r +: 64];
-        if (word[66*r+64] && !in_core_reset()) note_region_last(r);
+        if (word[66*r+64] && !in_core_reset()) begin
+          note_region_last(r);
+          last_input = cycle;
+        end
       end else if (noise != 0) begin
         rgn_valid[r] <= 1'b0;
         rgn_last[r]  <= next_random(stream_random) % 2;
@@ -815,6 +835,14 @@ module batanghari_tau_tb;
         OP_RESET: begin
           if (word[31:0] < CORE_RESET_MIN)
             fail($sformatf("rst_n shorter than %0d cycles at line %0d", CORE_RESET_MIN, line));
+          if (word[35:32] != 0) begin
+            if (merge_cases == MERGE_CASES) fail("too many merge buffer resets");
+            merge_fall[merge_cases] = cycle + 1;
+            merge_input[merge_cases] = last_input;
+            merge_first[merge_cases] = previous_first > last_input ? previous_first : -1;
+            merge_intended[merge_cases] = int'(word[35:32]);
+            merge_cases++;
+          end
           schedule_core_reset(cycle + 1, int'(word[31:0]));
           // with bit 36 the next lines give the streams during the reset
           if (!word[36]) repeat (int'(word[31:0])) step_idle();
@@ -837,6 +865,44 @@ module batanghari_tau_tb;
     repeat (DRAIN_CYCLES) step_idle();
     if (seen_count != expected_count)
       fail($sformatf("saw %0d tau words, expected %0d", seen_count, expected_count));
+    check_merge_resets();
+  endtask
+
+  // words in tile 2's merge buffer when a reset reaches the merge, from the
+  // cycle of rst_n's fall and of the event's first tau word at the port
+  function automatic int buffer_words(input int fall, input int first);
+    int reach;
+    reach = fall + MERGE_RESET_DELAY;
+    if (reach < first - BUFFER_LEAD || reach > first + TAU_WORDS) return 0;
+    return reach - (first - BUFFER_LEAD) < BUFFER_WORDS ? reach - (first - BUFFER_LEAD) : BUFFER_WORDS;
+  endfunction
+
+  // An event lost to its reset shows no first word, so it takes the latency
+  // of the events that the merge sent before their resets, which have the
+  // same form.
+  task automatic check_merge_resets();
+    int latency;
+    int first;
+    int words;
+    latency = -1;
+    for (int k = 0; k < merge_cases; k++) begin
+      if (merge_first[k] < 0) continue;
+      if (latency >= 0 && merge_first[k] - merge_input[k] != latency)
+        fail($sformatf("merge buffer reset %0d: latency %0d, the one before it %0d",
+                       k, merge_first[k] - merge_input[k], latency));
+      latency = merge_first[k] - merge_input[k];
+    end
+    if (merge_cases != 0 && latency < 0)
+      fail("no merge buffer reset came after its event's first tau word, so the latency is unknown");
+    for (int k = 0; k < merge_cases; k++) begin
+      first = merge_first[k] >= 0 ? merge_first[k] : merge_input[k] + latency;
+      words = buffer_words(merge_fall[k], first);
+      $display("merge buffer reset %0d: rst_n fell %0d cycles from the first tau word, tile 2's buffer holds %0d words",
+               k, merge_fall[k] - first, words);
+      if (words != merge_intended[k])
+        fail($sformatf("merge buffer reset %0d: tile 2's buffer holds %0d words, the case needs %0d",
+                       k, words, merge_intended[k]));
+    end
   endtask
 
   // directed resets and AXI protocol
@@ -1305,6 +1371,9 @@ module batanghari_tau_tb;
     traffic_stop = 1 << 30;
     expect_empty = 1'b0;
     bursts_seen = 0;
+    last_input = -1;
+    previous_first = -1;
+    merge_cases = 0;
     last_disturbance = 0;
     core_reset_fall = 0;
     clear_event_timing();
