@@ -237,6 +237,7 @@ module batanghari_tau_tb;
   int           result_handshake [RESULT_RING];
   int           result_start     [RESULT_RING];
   int           result_response  [RESULT_RING];
+  int           result_first_valid [RESULT_RING];
   int           skipped_compares;
   int           error_responses;
   int           transfer_cycles;
@@ -261,6 +262,8 @@ module batanghari_tau_tb;
   int           core_reset_axi_age;
   int           writes_outstanding;
   int           reads_outstanding;
+  int           transfer_count [2];
+  int           response_count [2];
   bit           held_b;
   bit           held_r;
   logic [1:0]   held_bresp;
@@ -506,6 +509,7 @@ module batanghari_tau_tb;
     result_start[index] = cycle;
     result_handshake[index] = -1;
     result_response[index] = -1;
+    result_first_valid[index] = -1;
     handshake = -1;
     read_handshake = -1;
     abandoned = 1'b0;
@@ -532,6 +536,7 @@ module batanghari_tau_tb;
         write_done = 1'b1;
         result_resp[index] = seen_bresp;
         result_response[index] = seen_cycle;
+        result_first_valid[index] = seen_b_first;
         judge_response(request, 1'b0, seen_bresp, '0, handshake, seen_b_first);
       end
       if (read_taken && !read_done && seen_r) begin
@@ -539,6 +544,7 @@ module batanghari_tau_tb;
         result_read_resp[index] = seen_rresp;
         result_read_data[index] = seen_rdata;
         result_response[index] = seen_cycle;
+        result_first_valid[index] = seen_r_first;
         judge_response(request, 1'b1, seen_rresp, seen_rdata, read_handshake, seen_r_first);
       end
       if (!write_taken && seen_aw) begin
@@ -687,6 +693,10 @@ module batanghari_tau_tb;
       end
       if (seen_aw) writes_outstanding++;
       if (seen_ar) reads_outstanding++;
+      if (seen_aw) transfer_count[0]++;
+      if (seen_ar) transfer_count[1]++;
+      if (seen_b) response_count[0]++;
+      if (seen_r) response_count[1]++;
       held_b = s_axi_bvalid === 1'b1 && !s_axi_bready;
       held_r = s_axi_rvalid === 1'b1 && !s_axi_rready;
       held_bresp = s_axi_bresp;
@@ -959,6 +969,126 @@ module batanghari_tau_tb;
     do tick(); while (axi_clk !== 1'b0);
   endtask
 
+  // rst_n sweeps over a transfer: a fall in every cycle from at least two
+  // before the take to at least two after the first cycle of the response, as
+  // the same transfer without a reset times them
+  bit    sweep_okay_before;
+  bit    sweep_covered [32];
+  int    sweep_counts [4];
+  int    sweep_failures;
+  string sweep_first_failure;
+
+  // a broken rule is listed and the run goes on, so that every offset is
+  // reported, and the run fails at its end with the first one
+  task automatic sweep_fail(input string message);
+    $display("rst_n sweep: %s", message);
+    if (sweep_failures == 0) sweep_first_failure = message;
+    sweep_failures++;
+  endtask
+
+  function automatic int sweep_low(input int take);
+    return take - 2 < -2 ? take - 2 : -2;
+  endfunction
+
+  function automatic int sweep_high(input int answer);
+    return answer + 2 > transfer_cycles + 4 ? answer + 2 : transfer_cycles + 4;
+  endfunction
+
+  task automatic time_transfer(input int kind, input logic [11:0] address, input logic [31:0] data,
+                               output int take, output int answer);
+    int id;
+    int start;
+    align_axi();
+    start = cycle + 4;
+    id = axi_submit(kind, address, data, 4'hf, start);
+    finish_request(id);
+    take = result_handshake[id % RESULT_RING] - start;
+    answer = result_first_valid[id % RESULT_RING] - start;
+    $display("a %0s of 0x%03h without a reset is taken %0d cycles after its request and answered %0d cycles after that",
+             kind == KIND_READ ? "read" : "write", address, take, answer - take);
+  endtask
+
+  task automatic count_transfers();
+    sweep_counts = '{transfer_count[0], transfer_count[1], response_count[0], response_count[1]};
+  endtask
+
+  task automatic read_back(input logic [11:0] address, output logic [31:0] value);
+    int id;
+    id = axi_submit(KIND_READ, address, '0, '0, 0);
+    finish_request(id);
+    if (result_resp[id % RESULT_RING] !== RESP_OKAY)
+      fail($sformatf("read-back of 0x%03h answered %b", address, result_resp[id % RESULT_RING]));
+    value = result_data[id % RESULT_RING];
+  endtask
+
+  task automatic begin_sweep();
+    sweep_okay_before = 1'b0;
+    sweep_covered = '{default: 1'b0};
+  endtask
+
+  // A transfer taken in a cycle in which rst_n is low must be answered SLVERR,
+  // because the register file performs it in the core domain a cycle after the
+  // take at the earliest, and one taken after the reset OKAY. One taken before
+  // the fall is answered SLVERR until the fall comes late enough for the
+  // register file to perform it first, and OKAY from then on, since a later
+  // fall never makes it perform later.
+  task automatic judge_sweep(input string kind, input int offset, input int start, input int take,
+                             input int index);
+    int fall;
+    int handshake;
+    int channel;
+    bit error;
+    fall = start + offset;
+    handshake = result_handshake[index];
+    error = result_resp[index] === RESP_SLVERR;
+    channel = kind == "read" ? 1 : 0;
+
+    // exactly one transfer and one response, and none later
+    repeat (40) tick();
+    for (int k = 0; k < 2; k++) begin
+      if (transfer_count[k] - sweep_counts[k] != (k == channel ? 1 : 0)
+          || response_count[k] - sweep_counts[2 + k] != (k == channel ? 1 : 0))
+        sweep_fail($sformatf("%s at offset %0d: %0d %s taken and %0d answered, expected %0d", kind, offset,
+                       transfer_count[k] - sweep_counts[k], k == 0 ? "writes" : "reads",
+                       response_count[k] - sweep_counts[2 + k], k == channel ? 1 : 0));
+    end
+    if (handshake - start == take && fall >= handshake && fall - handshake < 32)
+      sweep_covered[fall - handshake] = 1'b1;
+    if (handshake >= fall + CORE_RESET_MIN) begin
+      if (error) sweep_fail($sformatf("%s taken after rst_n at offset %0d answered SLVERR", kind, offset));
+    end else if (handshake >= fall) begin
+      if (!error)
+        sweep_fail($sformatf("%s taken %0d cycles after rst_n fell, at offset %0d, answered OKAY",
+                             kind, handshake - fall, offset));
+    end else begin
+      if (offset >= take && handshake - start != take)
+        fail($sformatf("%s at offset %0d taken %0d cycles after its request, without a reset %0d",
+                       kind, offset, handshake - start, take));
+      if (error && sweep_okay_before)
+        sweep_fail($sformatf("%s taken before rst_n at offset %0d answered SLVERR after an earlier fall gave OKAY",
+                       kind, offset));
+      if (!error) sweep_okay_before = 1'b1;
+    end
+  endtask
+
+  task automatic report_sweep(input string kind, input int offset, input int start, input int index,
+                              input string register_name, input logic [31:0] value);
+    string response;
+    if (result_resp[index] === RESP_OKAY) response = "OKAY";
+    else if (result_resp[index] === RESP_SLVERR) response = "SLVERR";
+    else response = $sformatf("%b", result_resp[index]);
+    $display("%s at offset %0d: rst_n falls %0d cycles after the take, %s in %0d cycles from the take, %s %08h",
+             kind, offset, start + offset - result_handshake[index], response,
+             result_first_valid[index] - result_handshake[index], register_name, value);
+  endtask
+
+  // every cycle from the take to the first cycle of the response
+  task automatic end_sweep(input string kind, input int take, input int answer);
+    for (int cycles = 0; cycles <= answer - take; cycles++)
+      if (cycles >= 32 || !sweep_covered[cycles])
+        sweep_fail($sformatf("no rst_n in the %s sweep fell %0d cycles after the take", kind, cycles));
+  endtask
+
   task automatic run_directed();
     int first;
     int id;
@@ -966,6 +1096,9 @@ module batanghari_tau_tb;
     int start;
     int fall;
     logic [31:0] value;
+    logic [31:0] after;
+    int take;
+    int answer;
     axi_request_t request;
     axi_reset_t reset;
 
@@ -1102,58 +1235,79 @@ module batanghari_tau_tb;
     transfer_cycles = result_response[index] - result_start[index];
 
     // rst_n falling in each cycle of a write
-    for (int offset = -2; offset <= transfer_cycles + 4; offset++) begin
+    time_transfer(KIND_WRITE, ADDR_BORDER, 32'h0000_0071, take, answer);
+    begin_sweep();
+    for (int offset = sweep_low(take); offset <= sweep_high(answer); offset++) begin
       align_axi();
       start = cycle + 4;
       value = 32'h80 + offset + 2;
+      count_transfers();
       id = axi_submit(KIND_WRITE, ADDR_BORDER, value, 4'hf, start);
       schedule_core_reset(start + offset, CORE_RESET_MIN);
       finish_request(id);
       wait_core_reset_done();
       index = id % RESULT_RING;
-      if (result_handshake[index] < start + offset) begin
-        expect_read(ADDR_BORDER, BORDER_RESET, $sformatf("write cut by rst_n at offset %0d", offset));
-      end else if (result_handshake[index] >= start + offset + CORE_RESET_MIN) begin
-        expect_read(ADDR_BORDER, value, $sformatf("write held over rst_n at offset %0d", offset));
-      end else begin
-        id = axi_submit(KIND_READ, ADDR_BORDER, '0, '0, 0);
-        finish_request(id);
-        if (result_data[id % RESULT_RING] !== value && result_data[id % RESULT_RING] !== BORDER_RESET)
-          fail($sformatf("write near rst_n at offset %0d left %08h", offset, result_data[id % RESULT_RING]));
+      judge_sweep("write", offset, start, take, index);
+      read_back(ADDR_BORDER, after);
+      report_sweep("write", offset, start, index, "BORDER_WINDOW", after);
+      if (result_handshake[index] >= start + offset + CORE_RESET_MIN) begin
+        if (after !== value)
+          sweep_fail($sformatf("write held over rst_n at offset %0d left %08h, expected %08h", offset, after, value));
+      end else if (after !== BORDER_RESET) begin
+        sweep_fail($sformatf("write cut by rst_n at offset %0d left %08h, expected the reset value %08h",
+                       offset, after, BORDER_RESET));
       end
     end
+    end_sweep("write", take, answer);
 
     // rst_n falling in each cycle of a read
-    for (int offset = -2; offset <= transfer_cycles + 4; offset++) begin
+    write_register(ADDR_BORDER, 32'h0000_0077);
+    time_transfer(KIND_READ, ADDR_BORDER, '0, take, answer);
+    begin_sweep();
+    for (int offset = sweep_low(take); offset <= sweep_high(answer); offset++) begin
       write_register(ADDR_BORDER, 32'h0000_0077);
       align_axi();
       start = cycle + 4;
+      count_transfers();
       id = axi_submit(KIND_READ, ADDR_BORDER, '0, '0, start);
       schedule_core_reset(start + offset, CORE_RESET_MIN);
       finish_request(id);
       wait_core_reset_done();
       index = id % RESULT_RING;
+      judge_sweep("read", offset, start, take, index);
+      report_sweep("read", offset, start, index, "data", result_data[index]);
       if (result_resp[index] === RESP_OKAY) begin
         if (result_handshake[index] < start + offset && result_data[index] !== 32'h77)
-          fail($sformatf("read before rst_n at offset %0d returned %08h", offset, result_data[index]));
+          sweep_fail($sformatf("read before rst_n at offset %0d returned %08h", offset, result_data[index]));
         if (result_handshake[index] >= start + offset + CORE_RESET_MIN && result_data[index] !== BORDER_RESET)
-          fail($sformatf("read after rst_n at offset %0d returned %08h", offset, result_data[index]));
+          sweep_fail($sformatf("read after rst_n at offset %0d returned %08h", offset, result_data[index]));
       end
       expect_read(ADDR_BORDER, BORDER_RESET, $sformatf("border window after rst_n at offset %0d", offset));
     end
+    end_sweep("read", take, answer);
 
     // rst_n falling in each cycle of an apply request
-    for (int offset = -2; offset <= transfer_cycles + 4; offset++) begin
+    time_transfer(KIND_WRITE, ADDR_CONTROL, 32'h1, take, answer);
+    wait_apply_idle("apply before the sweep");
+    begin_sweep();
+    for (int offset = sweep_low(take); offset <= sweep_high(answer); offset++) begin
       write_register(ADDR_TILE, 32'h0000_0030);
       align_axi();
       start = cycle + 4;
+      count_transfers();
       id = axi_submit(KIND_WRITE, ADDR_CONTROL, 32'h1, 4'hf, start);
       schedule_core_reset(start + offset, CORE_RESET_MIN);
       finish_request(id);
       wait_core_reset_done();
+      index = id % RESULT_RING;
+      judge_sweep("apply", offset, start, take, index);
       wait_apply_idle($sformatf("apply cut by rst_n at offset %0d", offset));
-      expect_read(ADDR_TILE, 32'd20, $sformatf("seed_min_pt after an apply cut at offset %0d", offset));
+      read_back(ADDR_TILE, after);
+      report_sweep("apply", offset, start, index, "seed_min_pt", after);
+      if (after !== 32'd20)
+        sweep_fail($sformatf("seed_min_pt after an apply cut at offset %0d is %08h, expected 00000014", offset, after));
     end
+    end_sweep("apply", take, answer);
     id = axi_submit(KIND_WRITE, ADDR_CONTROL, 32'h1, 4'hf, 0);
     finish_request(id);
     wait_apply_idle("apply after the sweep");
@@ -1232,6 +1386,8 @@ module batanghari_tau_tb;
     end
     expect_read(ADDR_STATUS, 32'h0, "status at the end");
     repeat (DRAIN_CYCLES) step_idle();
+    if (sweep_failures != 0)
+      fail($sformatf("%s (%0d rules broken in the rst_n sweeps)", sweep_first_failure, sweep_failures));
   endtask
 
   // each region in turn runs ahead by 24 to 31 events, so that its events
@@ -1361,6 +1517,8 @@ module batanghari_tau_tb;
     core_reset_axi_age = 0;
     writes_outstanding = 0;
     reads_outstanding = 0;
+    transfer_count = '{0, 0};
+    response_count = '{0, 0};
     held_b = 1'b0;
     held_r = 1'b0;
     b_first_cycle = -1;
@@ -1374,6 +1532,7 @@ module batanghari_tau_tb;
     last_input = -1;
     previous_first = -1;
     merge_cases = 0;
+    sweep_failures = 0;
     last_disturbance = 0;
     core_reset_fall = 0;
     clear_event_timing();
