@@ -23,11 +23,13 @@ LOST_AGE = 48
 
 # Idle cycles from the last region word of an isolated event whose regions end
 # together to a reset that reaches the merge while tile 2's buffer holds words,
-# as measured in simulation. The first two reach it a cycle before and in the
-# cycle in which the first tau word would leave, with one and two words in the
-# buffer, and the last a cycle after the twelfth word, with three, ahead of the
-# flush that empties the buffers.
-MERGE_RESETS = ((63, "lost"), (64, "lost"), (76, "sent"))
+# as measured in simulation, and the words that the buffer holds then. The
+# first two reach it a cycle before and in the cycle in which the first tau
+# word would leave, with one and two words in the buffer, and the last a cycle
+# after the twelfth word, ahead of the flush that empties the buffers, with all
+# four: tile 2's words are the weakest, so none leaves its buffer. The bench
+# works the number of words out from the ports and fails when it differs.
+MERGE_RESETS = ((63, "lost", 1), (64, "lost", 2), (76, "sent", 4))
 
 # The specification's limit for the block latency, from an event's last region
 # word at the ports to its last tau word.
@@ -947,13 +949,16 @@ class TopBench:
                                             self.blocked_until)
         self.seen = len(self.model.results)
 
-    def cycle(self, words):
+    def cycle(self, words, in_reset=False):
+        """in_reset: rst_n is low in this cycle, so the block drops every word."""
         payload = 0
         for region, word in enumerate(words):
             if word is None:
                 continue
             last, data = word
             payload |= (1 << 65 | last << 64 | data) << (66 * region)
+            if in_reset:
+                continue
             self.check_slot(region, last)
             self.model.word(region, last, data, self.time)
             self.last_word = self.time
@@ -963,7 +968,7 @@ class TopBench:
     def check_slot(self, region, last):
         model = self.model
         k = model.received[region]
-        if model.dropping[region] or k < 16:
+        if k < 16:
             return
         freed = k - 16 < model.next_event
         if (region, k) not in self.first_seen:
@@ -1052,9 +1057,12 @@ class TopBench:
     def drain(self, cycles=600):
         self.idle(cycles)
 
-    def reset(self, cycles=20, axi_cycles=0, merge=None):
+    def reset(self, cycles=20, axi_cycles=0, merge=None, buffer_words=0, during=None):
         """merge: the latest event is in the merge when rst_n reaches it, "lost" before
-        its first tau word leaves, "sent" after its last."""
+        its first tau word leaves, "sent" after its last. buffer_words: the words that
+        tile 2's merge buffer then holds, which the bench checks (0: no check).
+        during: per reset cycle, per region a (last, data) word or None, which the
+        streams send while rst_n is low and the block drops; idle streams if None."""
         if self.axi_pending:
             raise ValueError(f"{self.name}: AXI transfers pending at reset")
         for result in self.model.results:
@@ -1077,7 +1085,14 @@ class TopBench:
         self.last_word = -1000
         if axi_cycles:
             self.line(8, axi_cycles)
-        self.line(4, cycles, cycles)
+        if during is None:
+            self.line(4, buffer_words << 32 | cycles, cycles)
+        else:
+            if len(during) != cycles:
+                raise ValueError(f"{self.name}: {len(during)} stream cycles in a reset of {cycles}")
+            self.line(4, 1 << 36 | buffer_words << 32 | cycles)
+            for row in during:
+                self.cycle(row, in_reset=True)
         self.model.reset()
 
     def axi_reset(self, cycles=6):
@@ -1384,6 +1399,9 @@ def top_resets(rng):
     bench.idle(20)
 
     def mid_event(lengths):
+        """The first words of an event, without its last, up to the cycle before
+        rst_n. The reset clears each ingress's framing, so the rest is never sent and
+        every stream starts after rst_n with the first word of the next crossing."""
         event = realistic_events(rng, 1, occupancy=(20, 24))[0]
         for c in range(max(lengths)):
             bench.cycle([(0, event[r][c]) if c < lengths[r] else None for r in range(REGIONS)])
@@ -1442,17 +1460,56 @@ def top_resets(rng):
     bench.send(realistic_events(rng, 6))
 
     # rst_n while tile 2's merge buffer holds words, then a single weak tau
-    for idle, merge in MERGE_RESETS:
+    for idle, merge, words in MERGE_RESETS:
         bench.drain(200)
         bench.send([merge_hold_event(rng)], spacing=1)
         bench.idle(idle)
-        bench.reset(16, merge=merge)
+        bench.reset(16, merge=merge, buffer_words=words)
         bench.idle(20)
         weak = [[] for _ in range(REGIONS)]
         weak[2] = [Candidate(rng.randint(30, 50), rng.randint(-50, 50), rng.randint(-50, 50),
                              CHARGED, rng.randint(0, 1))]
         bench.send([[region_words(rng, weak[r], 0.0) for r in range(REGIONS)]])
+
+    # rst_n falls while region 3 sends the fifth word of an event, and its stream
+    # goes on with that event, without last, through the whole reset while the
+    # others idle; once with a word in every reset cycle, once with an idle cycle
+    # in the middle. In the first cycle after rst_n every stream starts with the
+    # first word of the next crossing, and the events that follow must be combined
+    # in step.
+    for gap in (None, 8):
+        bench.drain(300)
+        bench.send(realistic_events(rng, 3))
+        bench.drain(300)
+        bench.stream(cut_region_event(rng, 3, 4))
+        bench.reset(16, during=reset_stream(rng, 3, 16, gap))
+        bench.send(realistic_events(rng, 6))
     return bench
+
+
+def cut_region_event(rng, region, sent):
+    """An event that every region but one sends whole and that region sends only
+    the first `sent` words of, ending in the cycle before rst_n falls."""
+    event = realistic_events(rng, 1, occupancy=(10, 20), garbage=0.0)[0]
+    length = max(len(event[r]) for r in range(REGIONS) if r != region) + 1
+    lanes = [[(int(c == len(event[r]) - 1), word) for c, word in enumerate(event[r])]
+             for r in range(REGIONS)]
+    lanes[region] = [None] * (length - sent) + [(0, word) for word in event[region][:sent]]
+    return lanes
+
+
+def reset_stream(rng, region, cycles, gap=None):
+    """Rows of a reset in which one region sends 50 to 100 GeV hadrons without last,
+    the words of an event that the reset cut, in every cycle but `gap`, and the
+    others idle."""
+    rows = []
+    for c in range(cycles):
+        row = [None] * REGIONS
+        if c != gap:
+            row[region] = (0, encode_candidate(rng.randint(200, 400), rng.randint(-200, 200),
+                                               rng.randint(-80, 80), CHARGED, rng.randint(0, 1)))
+        rows.append(row)
+    return rows
 
 
 def merge_hold_event(rng):
