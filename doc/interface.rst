@@ -369,10 +369,13 @@ the status counters are cleared. SRAM contents are not cleared; no
 stale word reaches a tile, since reads follow the count tables. While
 ``rst_n`` is low, region words are dropped and ``tau_valid`` is low.
 ``AWREADY`` and ``ARREADY`` are low from the second ``axi_clk`` cycle
-after ``rst_n`` falls until it rises. A transfer taken before then that
-the register file has not yet performed completes with response SLVERR
-(read data 0) and changes no register; one already performed completes
-with OKAY.
+after ``rst_n`` falls until it rises. The register file performs no
+transfer from the first ``clk`` edge that samples ``rst_n`` low at the
+pins. A transfer taken before ``AWREADY`` and ``ARREADY`` fall that the
+register file has not performed by that edge completes once, with
+response SLVERR (read data 0), and changes no register. One performed
+earlier completes with OKAY, and the reset then returns its register to
+the reset value.
 
 A reset clears each ingress's framing. The first word that comes after
 ``rst_n`` rises starts a region-event, whatever the stream sent during the

@@ -104,6 +104,7 @@ module batanghari_tau (
     .s_axi_rresp         (s_axi_rresp),
     .clk                 (clk),
     .core_rst_n          (core_rst_n),
+    .edge_rst_n          (edge_rst_n),
     .scan_en             (scan_en),
     .cfg_valid           (regs_cfg_valid),
     .cfg_addr            (regs_cfg_addr),

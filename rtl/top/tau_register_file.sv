@@ -1,6 +1,7 @@
 module tau_register_file (
   input  logic              clk,
   input  logic              core_rst_n,
+  input  logic              edge_rst_n,
   input  logic              s_axi_aresetn,
   input  logic              scan_en,
 
@@ -57,6 +58,7 @@ module tau_register_file (
   logic border_write;
   logic [15:0] read_value;
   logic register_clk;
+  logic serve;
 
   // core side of the request hand-off
   assign request_pending = s_axi_aresetn && (request_toggle != done_toggle);
@@ -74,7 +76,12 @@ module tau_register_file (
   assign tile_select = request_address[9:6] == 4'h1;
   assign counter_select = request_address[9:4] == 6'h08;
 
-  assign write_strobe = request_pending && request_write && core_rst_n;
+  // A request is refused from the first edge that samples rst_n low at the
+  // pins, a cycle before core_rst_n falls, so that no transfer taken after
+  // the reset began is performed and then answered OKAY.
+  assign serve = core_rst_n && edge_rst_n;
+
+  assign write_strobe = request_pending && request_write && serve;
   assign apply_start = write_strobe && misc_select && request_address[1:0] == 2'd1 && request_strobe[0] && request_data[0];
   assign border_write = write_strobe && misc_select && request_address[1:0] == 2'd3 && request_strobe[0];
 
@@ -144,9 +151,9 @@ module tau_register_file (
   // response, SLVERR while the core is in reset
   always_ff @(posedge register_clk) begin
     if (request_pending) begin
-      response_error <= !core_rst_n;
-      response_id <= core_rst_n && misc_select && request_address[1:0] == 2'd0;
-      response_data <= core_rst_n ? read_value : '0;
+      response_error <= !serve;
+      response_id <= serve && misc_select && request_address[1:0] == 2'd0;
+      response_data <= serve ? read_value : '0;
     end
   end
 

@@ -20,6 +20,7 @@ module tau_regs (
   output logic [1:0]  s_axi_rresp,
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        edge_rst_n,
   input  logic        scan_en,
   output logic        cfg_valid,
   output logic [5:0]  cfg_addr,
@@ -90,6 +91,7 @@ module tau_regs (
   tau_register_file u_register_file (
     .clk             (clk),
     .core_rst_n      (core_rst_n),
+    .edge_rst_n      (edge_rst_n),
     .s_axi_aresetn   (axi_reset_n_q),
     .scan_en         (scan_en),
     .request_toggle  (request_toggle),
