@@ -78,6 +78,9 @@ detailed_placement
 # branches were left out of its balance and the clk registers lay 397 ps
 # apart, so their trees are built first and the main tree is balanced
 # against them.
+# sign-off holds clock pins to 60 ps of slew at TT, and the trees keep 5 ps
+set sink_slew 55
+
 set gated_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} { continue }
@@ -85,16 +88,17 @@ foreach inst [$block getInsts] {
   if {$gated ne "NULL"} { lappend gated_nets [$gated getName] }
 }
 clock_tree_synthesis -clk_nets $gated_nets \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -max_sink_slew $sink_slew
 
 # balanced tree from the middle, with the tiles' insertion delay taken from
 # their views, and the small axi_clk tree in the west column
 clock_tree_synthesis -clk_nets [list [$trunk_end getName] [$axi_root getName]] \
   -root_buf BUFx12_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -max_skew 25
+  -max_skew 25 -max_sink_slew $sink_slew
 
-# Each SRAM joins the leaf net of the nearest register on the core tree. Only
+# Each SRAM joins the tree beside the leaf of the nearest register. Only
 # a net that runs back to the clk port through buffers alone serves, since a
 # register behind a clock gate would stop the SRAM's clock with it.
 proc ungated_from {net port_name} {
@@ -145,8 +149,26 @@ foreach pin $sram_clocks {
   if {$best eq ""} {
     error "clock: no ungated clk leaf for [[$pin getInst] getName]"
   }
-  $pin connect $best
+
+  # An SRAM's clock pin loads as much as 40 register pins, which took the
+  # leaves that it joined to 52 to 59 ps of slew. It gets a leaf buffer of
+  # its own instead, beside the register leaf and fed from the same net.
+  set leaf_driver ""
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
+  }
+  set name sram_clock_[[$pin getInst] getName]
+  regsub -all {[^A-Za-z0-9_]} $name _ name
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+  $buffer setLocation [expr {$x + 3 * $unit}] $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
 }
+global_connect
 
 # trim of axi_clk against the clk registers of the register block
 set_propagated_clock [all_clocks]
