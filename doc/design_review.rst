@@ -7,7 +7,8 @@ part in it. Each finding below is a failing case worked through the plan,
 the change that the specification now carries, and the test or run that
 covers it. Tests are named as bench runs (``tile:NAME`` in
 ``tb/tau_tile_tb.sv``, ``top:NAME`` in ``tb/batanghari_tau_tb.sv``); runs
-are recorded under ``runs/``. A later review of the plan added B1.
+are recorded under ``runs/``. A later review of the plan added B1 to B5,
+each of which was run against the design as it stood at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -53,9 +54,9 @@ are recorded under ``runs/``. A later review of the plan added B1.
        events with the others' earlier ones; ``rst_n`` in mid-traffic
        leaves the streams five crossings apart.
      - medium
-     - A cut event takes its turn as an empty region-event; after
-       ``rst_n`` an ingress in mid-event drops words up to that event's
-       ``last``; the regionizer restarts all streams at one crossing.
+     - A cut event takes its turn as an empty region-event. The
+       regionizer restarts all streams at one crossing after ``rst_n``
+       (the rule for a stream in mid-event is B2's).
      - ``top:overflow``, ``top:cut_regions``, ``top:bursts``,
        ``top:resets``, ``top:reset_axi``
    * - R5
@@ -147,3 +148,55 @@ are recorded under ``runs/``. A later review of the plan added B1.
        border candidate may still be a constituent of taus in two tiles.
      - ``tile:border`` (A on the own lane and the mirror view from the
        neighbour), ``top:border`` (at the 0/1 and 7/0 borders)
+   * - B2
+     - Region 3 is at word 5 of event n when ``rst_n`` falls and goes on
+       sending words of n without ``last`` through the reset, while the
+       other streams idle. In the first cycle after the reset every
+       stream starts crossing m. An ingress still in mid-event dropped m
+       and stored m+1, so every later event was combined out of step.
+     - high
+     - A reset clears each ingress's framing. The first word after
+       ``rst_n`` starts a region-event, and the regionizer must start
+       every stream with the first word of one common crossing (interface
+       specification, section Resets). Fixed in the ingress, commit
+       079c6de.
+     - ``top:resets`` (the timeline, and the variant in which stream 3
+       idles one cycle during the reset), each followed by six events
+       compared with the model. Both failed with the earlier ingress
+   * - B3
+     - A FinFET bit-cell array turned by 90 degrees cannot be built, and
+       an abstract cannot show it.
+     - risk
+     - Already met: the SRAMs stand upright (MY) and the tiles in R0.
+     - the floorplan check fails any macro in another orientation than
+       R0, R180, MX or MY (``make layout-check``). It failed on a copy
+       of the routed top with one SRAM turned to FE, a 90-degree
+       orientation
+   * - B4
+     - 24 charged hadrons give 276 pairs, too many to compute at one
+       event every 24 cycles.
+     - medium
+     - Already met by the specification: three-prong partners are list
+       positions p+1 to p+4, and only that band's pair terms are
+       computed.
+     - ``top:workload`` and ``tile:workload`` end with 8 dense events
+       back to back: in every tile 24 charged hadrons in ascending pT,
+       a full seed list, and every three-prong hypothesis in its cone and
+       mass window. Bit-exact with the model, 24 cycles apart, each at
+       most 84 cycles after its last region word (81 measured)
+   * - B5
+     - AW and W are taken, ``rst_n`` falls, and the write is answered
+       OKAY while its register is reset; or a read taken before the
+       reset is lost, and ``RVALID`` never rises.
+     - medium
+     - A transfer taken but not performed when the reset begins
+       completes once with SLVERR. The register file refused requests
+       only from the edge at which the reset reached it, a cycle after
+       ``rst_n`` was first sampled low, so a transfer taken at that
+       first edge was performed and answered OKAY. It now refuses them
+       from the first edge (commit abd14b9).
+     - ``top:reset_axi``: ``rst_n`` falls in every cycle of a write, a
+       read and an apply request, from before the take to after the
+       response. Exactly one response each, SLVERR with read data 0 and
+       the reset value where the reset came first, OKAY otherwise, and
+       no hang. It failed at the one offset before the fix
