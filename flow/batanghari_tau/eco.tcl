@@ -2,15 +2,18 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] report.tcl]
 
 load_stage 4_route $::env(SDC)
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# repair on the wires that the route stage extracted
+# Repair on the wires that the route stage extracted. The constraints are
+# read again once those are in, because the port delays count from the
+# register nearest the mean clock arrival, and that register picked on
+# unextracted wires left the region inputs 5 ps short at sign-off.
 foreach corner [flow_corners] {
   read_spef -corner $corner [stage_path 4_route.spef]
 }
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # the fillers take every free site, so they come out while hold buffers go in
 remove_fillers
@@ -36,7 +39,8 @@ foreach bterm [$block getBTerms] {
   incr buffered
 }
 puts "eco: $buffered input ports buffered"
-repair_timing -setup_margin 10 -hold_margin 10
+# sign-off's extraction read the region inputs 9 ps slower than this one
+repair_timing -setup_margin 20 -hold_margin 10
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells
@@ -49,6 +53,8 @@ check_placement -verbose
 save_stage 5_eco
 
 read_extracted 5_eco
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 report_stage 5_eco
 report_corners 5_eco
 report_clock_figures 5_eco
