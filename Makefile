@@ -140,6 +140,22 @@ equiv-tile: $(TILE_FLOW_NETLIST)
 equiv-top: $(TOP_FLOW_NETLIST)
 	$(call prove,$(TOP),$(BUILD)/$(TOP)/equiv,$(TOP_FLOW_NETLIST),$(TOP_SYNTH)/stages,$(addprefix $(TOP_SYNTH)/src/,$(TOP_SOURCES)),clk axi_clk,$(TILE),)
 
+# surviving mutants proven against their copies by induction; the control
+# copy changes the outputs, and its run has to end in a counterexample
+MUTANT_PROOFS := $(BUILD)/mutant-proofs
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	rm -rf $(MUTANT_PROOFS)
+	mkdir -p $(MUTANT_PROOFS)
+	cp flow/mutants/clock_gate_model.sv flow/mutants/write_queue_equiv.sv flow/mutants/write_queue_equiv.sby \
+		rtl/common/tau_clock_gate.sv rtl/top/tau_write_queue.sv $(MUTANT_PROOFS)
+	python3 flow/mutants/mutate.py 23 --suffix _mutant --out $(MUTANT_PROOFS)
+	python3 flow/mutants/mutate.py 23-control --suffix _control --out $(MUTANT_PROOFS)
+	cd $(MUTANT_PROOFS) && sby -f write_queue_equiv.sby mutant > mutant.log
+	cd $(MUTANT_PROOFS) && { sby -f write_queue_equiv.sby control > control.log; test $$? -eq 2; }
+	@grep -h 'summary: \|DONE' $(MUTANT_PROOFS)/mutant.log $(MUTANT_PROOFS)/control.log
+
 # sign-off: each partial run gets a folder of its own
 TILE_BENCH_CHECKS ?= lock,design,bench,mutants
 TOP_BENCH_CHECKS ?= lock,design,bench,mutants
