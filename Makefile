@@ -140,21 +140,30 @@ equiv-tile: $(TILE_FLOW_NETLIST)
 equiv-top: $(TOP_FLOW_NETLIST)
 	$(call prove,$(TOP),$(BUILD)/$(TOP)/equiv,$(TOP_FLOW_NETLIST),$(TOP_SYNTH)/stages,$(addprefix $(TOP_SYNTH)/src/,$(TOP_SOURCES)),clk axi_clk,$(TILE),)
 
-# surviving mutants proven against their copies by induction; the control
-# copy changes the outputs, and its run has to end in a counterexample
+# surviving mutants against their copies by induction: mutant 23 at the write
+# queue's outputs, and 3 and 105 at the seed window alone; each control copy
+# changes what is compared, and its run has to end in a counterexample
 MUTANT_PROOFS := $(BUILD)/mutant-proofs
+CLASSIFIER_SOURCES := rtl/common/tau_clock_gate.sv $(filter-out %/tau_seed_list.sv %/tau_strip_builder.sv \
+	%/tau_tile.sv %/tau_tile_config.sv %/tau_tile_store.sv,$(wildcard rtl/tile/*.sv))
+sby_control = { sby -f $(1) control > control-$(basename $(1)).log; test $$? -eq 2; }
 
 .PHONY: mutant-proofs
 mutant-proofs:
 	rm -rf $(MUTANT_PROOFS)
 	mkdir -p $(MUTANT_PROOFS)
-	cp flow/mutants/clock_gate_model.sv flow/mutants/write_queue_equiv.sv flow/mutants/write_queue_equiv.sby \
-		rtl/common/tau_clock_gate.sv rtl/top/tau_write_queue.sv $(MUTANT_PROOFS)
+	cp flow/mutants/clock_gate_model.sv flow/mutants/*_equiv.sv flow/mutants/*_equiv.sby \
+		rtl/top/tau_write_queue.sv $(CLASSIFIER_SOURCES) $(MUTANT_PROOFS)
 	python3 flow/mutants/mutate.py 23 --suffix _mutant --out $(MUTANT_PROOFS)
 	python3 flow/mutants/mutate.py 23-control --suffix _control --out $(MUTANT_PROOFS)
-	cd $(MUTANT_PROOFS) && sby -f write_queue_equiv.sby mutant > mutant.log
-	cd $(MUTANT_PROOFS) && { sby -f write_queue_equiv.sby control > control.log; test $$? -eq 2; }
-	@grep -h 'summary: \|DONE' $(MUTANT_PROOFS)/mutant.log $(MUTANT_PROOFS)/control.log
+	python3 flow/mutants/mutate.py 3 --suffix _3 --out $(MUTANT_PROOFS)
+	python3 flow/mutants/mutate.py 105 --suffix _105 --out $(MUTANT_PROOFS)
+	python3 flow/mutants/mutate.py 3-control --suffix _control --out $(MUTANT_PROOFS)
+	cd $(MUTANT_PROOFS) && sby -f write_queue_equiv.sby mutant > mutant-write_queue_equiv.log
+	cd $(MUTANT_PROOFS) && $(call sby_control,write_queue_equiv.sby)
+	cd $(MUTANT_PROOFS) && sby -f seed_window_equiv.sby mutant_3 mutant_105 > mutant-seed_window_equiv.log
+	cd $(MUTANT_PROOFS) && $(call sby_control,seed_window_equiv.sby)
+	@grep -h 'DONE\|failed assertion\|successful' $(MUTANT_PROOFS)/*-*_equiv.log
 
 # sign-off: each partial run gets a folder of its own
 TILE_BENCH_CHECKS ?= lock,design,bench,mutants
