@@ -205,3 +205,129 @@ cycles after an isolated event, windows of one or two cycles that a probe
 in a scratch copy of the bench found. The run does not check that the
 buffer holds words when the reset arrives, so a change of the block's
 latency could move the resets out of those windows without a failure.
+
+Survivors against their copies
+==============================
+
+Mutants 3, 105 and 23 were compared with the design they came from, each
+at the outputs of the unit that holds it. The mutated text was read from
+one run of ``signoff run signoff/batanghari_tau.toml --only
+bench,mutants --seed 2 -j 4`` on commit 079c6de. In that run the bench
+failed ``test=reset_axi,seed=7`` on the RTL as written (``BENCH FAIL tau
+word 0 of an empty event is 000000005a0000c8 (test reset_axi, cycle
+4566)``), so the mutant step stopped before any mutant was simulated and
+gave no survivor list for this commit. The commit changed the ingress
+after the draws above, and the failure was not traced here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Place
+     - Mutated text
+   * - 3
+     - tile 3, ``window_load`` of ``tau_classifier``
+     - ``{seed_step[3:1], seed_step[0] | 1} == 1``, true when
+       ``seed_step`` is 0 or 1
+   * - 105
+     - tile 2, ``window_shift`` of ``tau_classifier``
+     - ``seed_step >= 2 && (seed_step <= 14 | 1)``, true in step 15
+       too
+   * - 23
+     - region 0, gate of ``g_entry[6]`` in ``tau_write_queue``
+     - ``enable | ~(rst_n | 1)``, which leaves the gate shut in reset
+
+``flow/mutants/mutate.py`` writes each mutation into a copy of its module,
+and ``make mutant-proofs`` runs the proofs that finish, in about five
+minutes. Each proof places the
+original and the mutated copy side by side, registers their common inputs
+as the surrounding RTL does, and models the kit's clock gate as a latch
+on the low clock phase. The clock is an input, so one cycle is two steps.
+Every invariant is asserted, so that a proof proves it as well, and none
+is assumed. Each proof has a control copy whose change shows in what is
+compared, and the control's run must end in a counterexample.
+
+The equivalence checker was tried first, with ``tools/mutant_equiv.py``
+and its job. It refused the mutated RTL as the candidate, since it takes
+a netlist there. With the mutated copy synthesized it ran from the reset
+with free registers and gave no answer for either unit, because it found
+no relation between the registers: after about two minutes for the write
+queue, and after 623 s of a 900 s budget for the tile with mutant 3 (an
+earlier try with 1,200 s ended the same way after 805 s). Its job takes no
+invariants, and its hints are the stages that synthesis writes.
+Sby with Yosys (``read_slang``) and Yices was used in its place.
+
+Mutant 23 is proven equivalent at the write queue's outputs, by
+k-induction at depth 4. The inputs are wired as the ingress wires them
+(``push_first`` is ``pair || shared``, ``push_second`` is ``pair &&
+shared`` and ``pop`` is ``nonempty && !read_now``), and the rest are
+free. From a reset edge on, not counting the first edge after power-up:
+
+- ``nonempty``, ``settled`` and ``high`` are equal in every cycle.
+- ``head_entry`` and ``head_end`` are equal in every cycle in which the
+  queue is not empty.
+
+The ingress reads both head outputs only with ``write_now``, which needs
+a word in the queue. So the SRAM's write enable and chip select are equal,
+and its address and data are equal whenever write enable is high. In a
+read the address comes from the read pointer. This step from the queue to
+the SRAM pins was read in the RTL and not proven. The invariants are that
+pointers, count, tail bus and ``high`` are equal, that the head is
+one-hot, and that an entry whose word or end flag differs lies at or
+beyond the tail, with the head at or before the tail and the count equal
+to their distance. The queue's own assertions were left out of the model,
+because they hold only under the ingress's traffic limits, which the proof
+does not use. The control copy, whose entry 6 gate stays open, fails at
+step 17 on the head word.
+
+Mutants 3 and 105 are not proven at the classifier's outputs. A smaller
+claim is proven for both by k-induction at depth 4: after a reset of at
+least two cycles, which the interface's minimum of 16 gives, the seed
+step, the fetch position, the 12 table entries and their gates agree, and
+the window and its tail agree in every cycle with ``seed_step`` from 2 to
+15. The window therefore differs only in idle cycles and in step 1. The
+control copy, which loads the window in step 2, fails at step 9.
+
+A proof at the classifier's outputs was set up in
+``flow/mutants/classifier_equiv.sv`` and did not finish. It is left out of
+``make mutant-proofs`` and runs by hand in that target's folder
+(``sby -f classifier_equiv.sby mutant_3``). Both copies start
+from zeros, as in the sign-off's own mutant proofs, and every reset lasts
+at least two cycles. The seed count is modelled as the seed list's
+register, at most 12 from the store's clamp and 0 after a reset edge,
+which was read in the RTL and not proven. Its invariants are these:
+
+- Every register outside the window's reach is equal in both copies, and
+  so are the claim mask and the output list.
+- The window and its tail are equal whenever ``seed_step`` is 2 to 15.
+- No row of the three-prong table names a hypothesis that reaches past
+  list position 11, except after the first edge of a reset, whose second
+  edge clears the table.
+
+The pipelines from the window to the output list are left free, so the
+induction has to span them, at depth 24 (12 cycles). Mutant 3 ran into
+its 40-minute limit with the base case at step 20 and the induction at
+step 8 of 24, and mutant 105 was stopped after 37 minutes at steps 20 and
+8. Neither gave an answer. The control copy failed
+the base case at step 7 on the window invariant. A shorter proof needs
+invariants on those pipelines, keyed to their valid bits, which were not
+written. With a one-cycle reset, rows that the reset writes from unreset
+registers can keep power-up values, which the interface rules out.
+Whether the tile could read such rows before its next seed list was not
+checked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Before
+     - After
+   * - 23
+     - argument and side-by-side simulation
+     - proven equivalent at the write queue's outputs, with the head
+       outputs compared while the queue holds a word
+   * - 3, 105
+     - argument and side-by-side simulation
+     - argument and simulation, with the window proven equal in steps 2
+       to 15. Not proven at the classifier's outputs, where the induction
+       did not finish
