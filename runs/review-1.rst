@@ -216,8 +216,10 @@ bench,mutants --seed 2 -j 4`` on commit 079c6de. In that run the bench
 failed ``test=reset_axi,seed=7`` on the RTL as written (``BENCH FAIL tau
 word 0 of an empty event is 000000005a0000c8 (test reset_axi, cycle
 4566)``), so the mutant step stopped before any mutant was simulated and
-gave no survivor list for this commit. The commit changed the ingress
-after the draws above, and the failure was not traced here.
+gave no survivor list for this commit. The commit had changed the
+ingress's reset rule, and the run's last step still sent the tails of
+events cut by the reset, which the new rule forbids. The run was brought
+to the new rule in the next commits and passes on the RTL of the release.
 
 .. list-table::
    :header-rows: 1
