@@ -622,7 +622,9 @@ and each column's top logic, allowing for the tile's insertion delay.
 A trunk fed from one end would place the region-input registers of
 regions 0 and 7 about 170 ps either side of their mean arrival, against
 a window of 5% of the period (47 ps). SRAM clock pins hang on the
-register tree. ``axi_clk`` has a small tree in the west column.
+register tree, each on a leaf buffer of its own beside the nearest register
+leaf, because its clock pin loads as much as 40 register pins. ``axi_clk``
+has a small tree in the west column.
 
 Scan
 ====
