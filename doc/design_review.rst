@@ -81,8 +81,9 @@ each of which was run against the design as it stood at RTL freeze.
      - medium
      - The flow's repair steps use an SDC that leaves ``scan_en`` free;
        only the sign-off SDCs hold it by case analysis.
-     - ``shift`` hold at the fast corner in the first full sign-off run
-       (not yet run)
+     - ``shift`` hold at FF in every whole sign-off run since the first:
+       +10.6 ps in the tile and +12.2 ps in the top in run
+       clean-signoff-3
    * - R8
      - A repeated clock trunk fed from the west edge reaches the
        region-input registers of regions 0 and 7 about 170 ps either
@@ -92,7 +93,8 @@ each of which was run against the design as it stood at RTL freeze.
        tree to the columns.
      - the top's clock tree report (``runs/top-clock-route-1.rst``:
        every port register within 25 ps of its clock's mean at SS and
-       FF); sign-off ``clocks`` not yet run to the end
+       FF); sign-off ``clocks`` in run clean-signoff-3: port registers
+       within 19.5 ps of their mean at SS against 47.05 ps
    * - R9
      - Hold inside a tile reads 4 to 6 ps worse flat than alone, and
        views with the stock driving cell read boundary hold 23 ps
@@ -100,7 +102,9 @@ each of which was run against the design as it stood at RTL freeze.
      - medium
      - A tile hold margin of 10 ps; timing views one corner a session,
        from an SDC without ``set_driving_cell``.
-     - the flat-timing script at SS and FF (not yet run)
+     - ``make check-flat-timing`` at SS and FF in both modes: hold +11.1
+       ps inside the tiles and +21.9 ps across their boundary at FF in
+       run clean-signoff-3, with the tile's own sign-off hold at +10.6 ps
    * - R10
      - Per-seed pair terms need 20 to 26 multipliers a tile, about
        40,000 cells.

@@ -270,6 +270,66 @@ cells.
      - 0 (460 of 2,300 windows)
      - 
      - ``review-1.rst``
+   * - top-route-3
+     - top, SRAM leaf buffers and clock slew aim, with the B2 ingress
+     - clock tree, route, ECO; ``--only slack,clocks,electrical``
+     - +30.1
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0 router violations
+     - 
+     - ``signoff-5.rst`` (clock slew 22.2 ps at TT)
+   * - top-route-4
+     - top, with the B5 register file
+     - clock tree, route, ECO; ``--only slack``
+     - -5.3 (rgn6, rgn7 inputs)
+     - 
+     - +12.2 (FF)
+     - 0
+     - 0 router violations
+     - 
+     - ``signoff-5.rst``
+   * - top-route-5
+     - top, ECO reads its constraints after the SPEF
+     - ECO; ``--only slack``
+     - +1.6
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0 router violations
+     - 
+     - ``signoff-5.rst``
+   * - top-route-6
+     - top, ECO setup aim 20 ps
+     - ECO; ``--only slack``
+     - +11.1
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0 router violations
+     - 
+     - ``signoff-5.rst``
+   * - clean-signoff-3
+     - tile, rebuilt from a clean checkout
+     - ``make signoff`` on commit c696c87, SIGNOFF PASS
+     - +43.2
+     - 0
+     - +10.6 (FF)
+     - 
+     - 0 (36 of 140 windows)
+     - 8,361.7
+     - ``signoff-5.rst``, ``excerpts/tau_tile.signoff-5.txt``
+   * - clean-signoff-3
+     - top, rebuilt from a clean checkout
+     - ``make signoff`` on commit c696c87, SIGNOFF PASS
+     - +11.1
+     - 0
+     - +12.2 (FF)
+     - 
+     - 0 (460 of 2,300 windows)
+     - 11,226.3
+     - ``signoff-5.rst``, ``excerpts/batanghari_tau.signoff-5.txt``
 
 The project's own checks were run on the same state: the scan shift
 simulation passes through all 16 chains of the tile (666 cycles) and of

@@ -526,15 +526,128 @@ register clock pins at SS. All are leaf nets of the ``clk`` tree
      - ``g_region[0].u_feeder.lane_west[25]``
 
 The first four are driven by BUFx8 leaf buffers with 11 to 21 loads on
-short wires (26 to 39 um), so the load, not the wire, sets their slew. A
-BUFx12 or a split of each leaf would bring them down. The third holds the
-pin that sets the sign-off figure at TT.
+short wires (26 to 39 um), so the load, not the wire, sets their slew. The
+third holds the pin that sets the sign-off figure at TT. Tracing the
+leaves showed that each of the slowest ones also drives an SRAM's clock
+pin (25 fF, as much as 40 register pins), which the clock script joined
+to the nearest register leaf after the tree was built. The clock script
+now gives each SRAM a leaf buffer of its own (section *On the release
+build*).
 
 Ranked over every load, the worst three are the top nets of the two
 trees: ``axi_clk_line_net_10`` (142.4 ps, driven by a BUFx2 of the delay
 chain at 4, 193 um and spanning 129 um of wire to ``clkbuf_0`` near the
 west edge), the ``axi_clk`` port net (137.4 ps, 206 um) and the ``clk``
 port net (121.9 ps, 193 um). None of these reaches a register directly.
+
+On the release build
+====================
+
+``make report-paths`` ran again at the end of run clean-signoff-3 on
+commit c696c87, after the ingress and register file changes, the SRAM
+leaf buffers and the new ECO. Its worst figures against sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Sign-off
+     - This report
+   * - tile setup, func, SS
+     - +43.2
+     - +38.8
+   * - tile hold, func, FF
+     - +10.6
+     - +11.1
+   * - top setup, func, SS
+     - +11.1
+     - +16.3
+   * - top hold, func, FF
+     - +12.2
+     - +12.6
+
+The tile's paths are those of the first run, since the tile did not
+change. At the top, all ten worst setup paths at SS now run from a region
+input to its ingress port register (regions 7, 0 and 6), with 9 to 11
+hold buffers and 363 to 387 ps of data delay after the 380 ps input
+budget. The ``scan_in`` paths of the first run no longer lead. The five
+worst hold paths at FF are scan-input links between neighbouring
+flip-flops of the feeders of regions 0 and 7 and one from the
+configuration bus into the merge, with no cell between them (+12.6 to
++13.8 ps).
+
+.. list-table:: Setup at SS by unit, ten worst endpoints
+   :header-rows: 1
+
+   * - Start -> end
+     - Paths
+     - Worst (ps)
+   * - port -> ``g_region[7].u_ingress``
+     - 2
+     - 16.3
+   * - port -> ``g_region[0].u_ingress``
+     - 3
+     - 16.9
+   * - port -> ``g_region[6].u_ingress``
+     - 5
+     - 17.2
+
+The clock of ``clk`` by register group at SS, as the report reads it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Mean (ps)
+     - Min (ps)
+     - Max (ps)
+   * - port registers, north, south and west
+     - 391
+     - 1,009.0 to 1,014.9
+     - 997.0
+     - 1,030.7
+   * - ingress, count tables, write queues, feeders
+     - 11,456
+     - 1,011.7 to 1,018.0
+     - 990.2
+     - 1,038.2
+   * - merge and register file
+     - 3,742
+     - 1,018.5 to 1,018.6
+     - 1,001.4
+     - 1,040.8
+   * - lockup latches (rising edge)
+     - 144
+     - 1,000.4
+     - 985.8
+     - 1,020.1
+   * - tiles' clock pins
+     - 8
+     - 785.0
+     - 769.3
+     - 806.1
+   * - SRAM clock pins
+     - 8
+     - 1,036.5
+     - 1,023.6
+     - 1,072.8
+
+The standard-cell registers span 55.0 ps, from a lockup latch of tile 6's
+hand-off to a register of the top's own logic. Sign-off's skew of 121.8
+ps again takes its largest arrival from a lockup latch on its active edge,
+which this report does not read.
+
+The top's +11.1 ps is set by the region inputs: the 380 ps budget, the
+hold padding that the 0 ps minimum input delay needs at FF, and the
+on-chip variation of about 1 ns of clock tree between the reference
+register and the port register. A next run that had to gain margin would
+clock the ingress port registers a little later than the mean (useful
+skew of about 20 ps on those 320 registers), which both lengthens their
+setup window and shortens the hold padding, and would give the SRAM leaf
+buffers at least BUFx8: the SRAM of region 7 sits on a BUFx4 copied from
+its register leaf and reads 78.8 ps of slew at SS, where the sign-off slew
+check (register pins, TT) reads 25.9 ps for the whole tree.
 
 Not run or not checked
 ======================

@@ -411,6 +411,54 @@ therefore hold ``scan_en`` constant in functional timing, or give it the
 multicycle paths of the block's flow constraints (setup 4 and hold 3 to
 ``clk``, setup 2 and hold 1 to ``axi_clk``).
 
+On the release build
+====================
+
+``make check-views`` ran again at the end of run clean-signoff-3 on
+commit c696c87, whose top was laid out again with the SRAM leaf buffers,
+the new ECO and the ingress and register file changes. It passed. The
+largest difference of any group was 5.2 ps (``axi read data`` at SS, where
+the limit was 12.7 ps). The region streams agreed within 1.8 ps, the taus
+within 2.0 ps and the scan ports within 4.2 ps. The tile's figures equal
+those above, since the tile did not change.
+
+.. list-table:: Clock insertion at the top's port registers, late edge, release build
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Inputs: mean, min to max (ps)
+     - Outputs: mean, min to max (ps)
+   * - SS
+     - ``clk``
+     - 1,047.0, 1,027.5 to 1,063.3
+     - 1,045.7, 1,033.9 to 1,056.5
+   * - SS
+     - ``axi_clk``
+     - 1,065.6, 1,055.2 to 1,073.5
+     - 1,067.6, 1,064.6 to 1,068.8
+   * - TT
+     - ``clk``
+     - 774.6, 758.8 to 789.8
+     - 774.9, 767.5 to 780.2
+   * - TT
+     - ``axi_clk``
+     - 791.0, 780.0 to 797.0
+     - 788.8, 780.0 to 792.1
+   * - FF
+     - ``clk``
+     - 610.6, 594.3 to 624.8
+     - 612.0, 606.4 to 622.6
+   * - FF
+     - ``axi_clk``
+     - 627.5, 609.3 to 636.3
+     - 622.6, 609.3 to 627.4
+
+For ``scan_en`` the model and the layout give, at SS, a setup of 843.8
+and 847.8 ps and a hold of 612.7 ps to ``clk``. With the clock
+uncertainty (28 ps for setup, 8 ps for hold) that is a window of about
+1,490 ps at SS and 910 ps at FF around a ``clk`` edge.
+
 What was not checked
 ====================
 
