@@ -664,7 +664,11 @@ tile boundary is repaired at the top, with the tile's fast-corner views.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 990abdf, the last commit that changed
-``rtl/``. The first whole sign-off runs of both levels called for no RTL
-change. A later change to the RTL needs a reason from a report, a review
-or a failing test, given in its commit message.
+The RTL was frozen at commit 990abdf. The first whole sign-off runs of
+both levels called for no RTL change. A later change to the RTL needs a
+reason from a report, a review or a failing test, given in its commit
+message. Two such changes were made, both in the top and both for cases
+of the design review: commit 079c6de clears each ingress's framing at a
+core reset (B2), and commit abd14b9 makes the register file refuse a
+transfer from the first edge that samples ``rst_n`` low (B5). The tile's
+RTL has not changed since the freeze.
