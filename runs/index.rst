@@ -330,6 +330,16 @@ cells.
      - 0 (460 of 2,300 windows)
      - 11,226.3
      - ``signoff-5.rst``, ``excerpts/batanghari_tau.signoff-5.txt``
+   * - release-1
+     - tile and top, on the build of clean-signoff-3
+     - ``signoff run --release`` at commit b981700, SIGNOFF PASS
+     - +43.2 and +11.1
+     - 0
+     - +10.6 and +12.2 (FF)
+     - 
+     - 0 (36 and 460 windows)
+     - 
+     - ``signoff-5.rst``, ``excerpts/*.release-1.txt``
 
 The project's own checks were run on the same state: the scan shift
 simulation passes through all 16 chains of the tile (666 cycles) and of

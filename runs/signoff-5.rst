@@ -238,7 +238,36 @@ every port group and corner, where the limit there was 12.7 ps.
 Release run
 ===========
 
-[[RELEASE]]
+``signoff run -j 8 --release`` ran at both levels on the build folder of
+clean-signoff-3, in its checkout brought to commit b981700, which adds
+only documents and the sign-off record to c696c87 (run release-1). The
+release bars judge every check, compare every recorded figure with
+``runs/signoff.csv``, and fail on any open item. ``signoff/pending`` is
+empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Time
+     - Result
+   * - tile
+     - 14 min
+     - SIGNOFF PASS, 28 checks passed, ``record`` 16 of 16 figures equal
+   * - top
+     - 52 min
+     - SIGNOFF PASS, 30 checks passed, ``record`` 16 of 16 figures equal
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3137 s
+           note: the deck ran on 460 of the die's 2300 windows; --seed draws others
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS batanghari_tau: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The log lines are in ``excerpts/tau_tile.release-1.txt`` and
+``excerpts/batanghari_tau.release-1.txt``. The mutant draws, coverage and
+every figure equal those of clean-signoff-3.
 
 What this run leaves open
 =========================
