@@ -5,14 +5,15 @@ batanghari-tau: release notes
 Release 1.0
 ===========
 
-Release 1.0 is the hardened block at the commit tagged ``v1.0``. Its
+Release 1.0 is the hardened block at commit 1c4e970, tagged ``v1.0``. Its
 layouts, views and figures come from run clean-signoff-3, a ``make
 signoff`` in a new checkout with an empty build folder on commit c696c87,
 followed by ``signoff run --release`` on that build at both levels (run
 release-1: SIGNOFF PASS with 28 checks in the tile and 30 in the top,
 nothing open). The commits between c696c87 and the release commit change
 only documents and the sign-off record. ``make signoff`` rebuilds every
-result of the release from the committed files.
+result of the release from the committed files. CI passed on commit
+1c4e970 in 963 s, from an empty build folder and an empty home folder.
 
 Delivered views
 ===============
