@@ -287,6 +287,7 @@ OWN_CHECKS ?= layout-check check-reset-x check-reset-random check-scan check-fla
 signoff:
 	$(MAKE) synth
 	$(MAKE) handoff
+	$(MAKE) layout-images
 	@status=0; \
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/$(TILE).toml || status=1; \
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/$(TOP).toml || status=1; \

@@ -125,7 +125,7 @@ $(TOP_DIR)/2_place.odb: flow/batanghari_tau/place.tcl flow/batanghari_tau/scan_s
     $(TOP_DIR)/1_floorplan.odb $(TOP_SDC) $(TILE_VIEWS) FORCE
 	$(call run_stage,flow/batanghari_tau/place.tcl,$(TOP_ENV))
 
-$(TOP_DIR)/3_clock.odb: flow/batanghari_tau/clock.tcl flow/batanghari_tau/report.tcl $(TOP_SETUP) $(TOP_DIR)/2_place.odb $(TOP_SDC) \
+$(TOP_DIR)/3_clock.odb: flow/batanghari_tau/clock.tcl flow/batanghari_tau/scan_reorder.tcl flow/batanghari_tau/report.tcl $(TOP_SETUP) $(TOP_DIR)/2_place.odb $(TOP_SDC) \
     $(TILE_VIEWS) FORCE
 	$(call run_stage,flow/batanghari_tau/clock.tcl,$(TOP_ENV))
 
@@ -163,8 +163,8 @@ $(TOP_DIR)/batanghari_tau_%.lib: flow/batanghari_tau/views.tcl $(TOP_SETUP) $(TO
 layout-tile: tile-place layout-tile-views
 layout-top: top-place
 
-# pictures, on the placed DEF of each level
-IMAGE_STAGE ?= 2_place
+# pictures of each level's final stage, committed with each release
+IMAGE_STAGE ?= 5_eco
 LEF_FILES = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(TILE_DIR)/tau_tile.lef

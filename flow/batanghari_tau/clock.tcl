@@ -17,11 +17,17 @@ foreach inst [instances_of fakeram_256x128] {
   $pin disconnect
 }
 
+# The tree is built from SLVT buffers. Its RVT buffers took 48 ps a stage
+# at SS where these take 30, and the insertion delay of the top, more than
+# a period, was set by the cell delays of its 13 stages.
+set clock_buffer BUFx12_ASAP7_75t_SL
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+
 # A line of buffers from a net's driver to its loads, through the given
 # points, for the unloaded trunk and for the delay of axi_clk
 proc buffer_line {net name points} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+  set master [[ord::get_db] findMaster $::clock_buffer]
   set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
   set index 0
   foreach point $points {
@@ -42,21 +48,42 @@ proc buffer_line {net name points} {
   return $net
 }
 
-# unloaded trunk from the west clk pin to the middle of the strip, in the
-# north band above the tiles
+# Unloaded trunk from the clk pin to the middle of the strip. Its first
+# buffer stands beside the pin, and the rest run east in the channel
+# between the south band and the tiles, at the height of the tree's own
+# horizontal branches. The trunk of release 1.0 ran along the north band
+# and came down to the root, 190 um longer, and its first stage drove
+# 190 um of wire from the pin.
 set core [$block getCoreArea]
-set tiles_top [$core yMin]
+set tiles_bottom [$core yMax]
 foreach inst [instances_of tau_tile] {
-  set tiles_top [expr {max($tiles_top, [[$inst getBBox] yMax])}]
+  set tiles_bottom [expr {min($tiles_bottom, [[$inst getBBox] yMin])}]
 }
-set trunk_y [expr {($tiles_top + [$core yMax]) / 2}]
+set trunk_y [expr {$tiles_bottom - int(2.4 * $unit)}]
 set start_x [expr {[$core xMin] + 2 * $unit}]
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
-set count [expr {max(1, int(ceil(($middle_x - $start_x) / (100.0 * $unit))))}]
-set trunk_points {}
-for {set index 1} {$index <= $count} {incr index} {
-  lappend trunk_points [list [expr {$start_x + int($index * ($middle_x - $start_x) / double($count))}] $trunk_y]
+proc pin_y {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+
+# points at most step um apart from start_x, which is left out, to end_x
+proc points_along {start_x end_x y step} {
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  set count [expr {max(1, int(ceil(($end_x - $start_x) / double($step * $unit))))}]
+  set points {}
+  for {set index 1} {$index <= $count} {incr index} {
+    lappend points [list [expr {$start_x + int($index * ($end_x - $start_x) / double($count))}] $y]
+  }
+  return $points
+}
+
+# Buffers stand about 114 um apart. At 95 um the registers came 23 ps
+# later at SS, and at 190 um the trunk's delay no longer followed the
+# axi_clk line's over the corners, which left the two clocks 30 ps apart
+# at FF.
+set trunk_step 120
+set trunk_points [concat [list [list $start_x [pin_y clk]]] [points_along $start_x $middle_x $trunk_y $trunk_step]]
 set trunk_end [buffer_line [port_net clk] clock_spine $trunk_points]
 
 # The two clocks are timed as one domain, but clk reaches the west column
@@ -64,7 +91,8 @@ set trunk_end [buffer_line [port_net clk] clock_spine $trunk_points]
 # matched it at the slow corner left axi_clk 68 ps early at the fast one,
 # so axi_clk first runs out along the trunk and back, whose wires keep the
 # two alike over the corners, and small buffers trim the rest after the tree.
-set line_points [lrange $trunk_points 0 end-1]
+set line_points [concat [list [list $start_x [pin_y axi_clk]]] \
+  [lrange [points_along $start_x $middle_x $trunk_y $trunk_step] 0 end-1]]
 foreach point [lreverse $line_points] {
   lappend line_points [list [lindex $point 0] [expr {$trunk_y - int(1.08 * $unit)}]]
 }
@@ -87,20 +115,18 @@ foreach inst [$block getInsts] {
   set gated [[$inst findITerm GCLK] getNet]
   if {$gated ne "NULL"} { lappend gated_nets [$gated getName] }
 }
-clock_tree_synthesis -clk_nets $gated_nets \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+clock_tree_synthesis -clk_nets $gated_nets -buf_list $clock_buffers \
   -max_sink_slew $sink_slew
 
 # balanced tree from the middle, with the tiles' insertion delay taken from
 # their views, and the small axi_clk tree in the west column
 clock_tree_synthesis -clk_nets [list [$trunk_end getName] [$axi_root getName]] \
-  -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+  -root_buf $clock_buffer -buf_list $clock_buffers \
   -max_skew 25 -max_sink_slew $sink_slew
 
-# Each SRAM joins the tree beside the leaf of the nearest register. Only
-# a net that runs back to the clk port through buffers alone serves, since a
-# register behind a clock gate would stop the SRAM's clock with it.
+# The SRAMs join the tree now. Only a net that runs back to the clk port
+# through buffers alone serves, since a register behind a clock gate would
+# stop the SRAM's clock with it.
 proc ungated_from {net port_name} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -118,57 +144,118 @@ proc ungated_from {net port_name} {
   return 0
 }
 
-set leaves {}
-set ungated {}
+set taps {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} { continue }
-  set iterm [$inst findITerm CLK]
-  set leaf [$iterm getNet]
-  if {$leaf eq "NULL"} { continue }
-  set name [$leaf getName]
-  if {![dict exists $ungated $name]} {
-    dict set ungated $name [ungated_from $leaf clk]
+  if {![string match clkbuf* [$inst getName]]} { continue }
+  set net [[$inst findITerm Y] getNet]
+  if {$net ne "NULL" && [ungated_from $net clk]} {
+    lappend taps [list {*}[inst_center $inst] $inst $net]
   }
-  if {![dict get $ungated $name]} { continue }
-  lassign [$iterm getAvgXY] found x y
-  lappend leaves [list $x $y $leaf]
 }
-puts "clock: [llength $leaves] registers on ungated clk leaves, [llength [dict keys $ungated]] leaf nets seen"
+
+# An SRAM's clock pin loads as much as 40 register pins (25 fF), so it has
+# a leaf buffer of its own. A BUFx4 there gave 79 ps of slew at SS, and
+# a BUFx8 stays within the tree's slew at every corner.
+set sram_leaf_buffer BUFx8_ASAP7_75t_SL
+set_propagated_clock [all_clocks]
+set sram_buffers {}
 foreach pin $sram_clocks {
   lassign [$pin getAvgXY] found x y
   set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf leaf_x leaf_y leaf_net
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+  foreach tap $taps {
+    lassign $tap tap_x tap_y inst net
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $leaf_net
+      set best $net
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    error "clock: no ungated clk leaf for [[$pin getInst] getName]"
-  }
-
-  # An SRAM's clock pin loads as much as 40 register pins, which took the
-  # leaves that it joined to 52 to 59 ps of slew. It gets a leaf buffer of
-  # its own instead, beside the register leaf and fed from the same net.
-  set leaf_driver ""
-  foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
-  }
   set name sram_clock_[[$pin getInst] getName]
   regsub -all {[^A-Za-z0-9_]} $name _ name
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+  set buffer [odb::dbInst_create $block [$db findMaster $sram_leaf_buffer] $name]
   $buffer setLocation [expr {$x + 3 * $unit}] $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  [$buffer findITerm A] connect $best
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   $pin connect $net
+  lappend sram_buffers $buffer
+}
+estimate_parasitics -placement
+
+# The SRAM holds its inputs for 50 ps, and on the nearest net of the tree
+# it was clocked up to 77 ps after the registers that write it at FF, so
+# its inputs took about 4,000 hold buffers. Each SRAM therefore moves to
+# the net of the tree, within 80 um, that clocks it 7% of their latency
+# ahead of those registers (40 ps at FF). Its read data has the half
+# period of slack that this costs.
+set sram_lead 0.07
+proc writing_registers {sram} {
+  set found {}
+  set seen {}
+  set pending [lmap iterm [$sram getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {$iterm getNet} else continue
+  }]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $seen [$net getName]]} { continue }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend found $inst
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend pending [$input getNet] }
+      }
+    }
+  }
+  return $found
+}
+foreach pin $sram_clocks buffer $sram_buffers {
+  set sram [[$pin getInst] getName]
+  set writers {}
+  foreach flop [writing_registers [$pin getInst]] {
+    dict set writers [$flop getName] [get_pins "[$flop getName]/CLK"]
+  }
+  if {[dict size $writers] == 0} { error "clock: no register writes $sram" }
+  set here [get_pins "[$buffer getName]/A"]
+  set sram_pin [get_pins "$sram/clk"]
+  set targets {}
+  set leaf_delays {}
+  foreach corner [flow_corners] {
+    set writer_mean [mean [arrivals [dict values $writers] clk $corner]]
+    lappend targets [expr {(1.0 - $sram_lead) * $writer_mean}]
+    lappend leaf_delays [expr {[clock_arrival $sram_pin clk $corner] - [clock_arrival $here clk $corner]}]
+  }
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  foreach tap $taps {
+    lassign $tap tap_x tap_y inst net
+    if {abs($tap_x - $x) + abs($tap_y - $y) > 80 * $unit} { continue }
+    set output [get_pins "[$inst getName]/Y"]
+    set miss 0.0
+    foreach corner [flow_corners] target $targets delay $leaf_delays {
+      set miss [expr {max($miss, abs([clock_arrival $output clk $corner] + $delay - $target))}]
+    }
+    if {$best eq "" || $miss < $best_miss} {
+      set best $net
+      set best_miss $miss
+    }
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect $best
+  puts "clock: $sram on [$best getName], [dict size $writers] writing registers, aim [join [lmap t $targets {format %.1f $t}] { and }] ps, missed by [format %.1f $best_miss] ps"
 }
 global_connect
+estimate_parasitics -placement
+
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # trim of axi_clk against the clk registers of the register block
 set_propagated_clock [all_clocks]

@@ -39,6 +39,75 @@ foreach bterm [$block getBTerms] {
   incr buffered
 }
 puts "eco: $buffered input ports buffered"
+
+# An output whose net also feeds logic inside gets a buffer of its own next
+# to its pin. The timing views time the inner paths with every output at
+# the largest load of their tables, and through s_axi_awready that cost
+# the AXI inputs 6.7 ps of setup at SS that the layout does not have.
+set core [$block getCoreArea]
+set inset [expr {2 * $unit}]
+set output_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} { continue }
+  set shared 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { set shared 1 }
+  }
+  if {!$shared} { continue }
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin] + $inset), [$core xMax] - $inset)}]
+  set y [expr {min(max($y, [$core yMin] + $inset), [$core yMax] - $inset)}]
+  lappend output_buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R \
+    -load_pins [get_ports [$bterm getName]] \
+    -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
+    -buffer_name output_buffer -net_name output_buffer]
+}
+if {[llength $output_buffers] > 0} {
+  set_dont_touch $output_buffers
+}
+puts "eco: [llength $output_buffers] output ports buffered"
+
+# The clock stage trims axi_clk against the register block on placement
+# estimates. Once routed, the tree came out up to 89 ps faster than the
+# global routes foretold and the axi_clk line less so, which left axi_clk
+# 54 to 66 ps late at SS. Delay cells come off the line here, on the
+# extracted wires, as many as bring the offsets at both corners nearest 0.
+set axi_pins [register_clock_pins axi_clk]
+set block_pins [lmap pin [register_clock_pins clk] {
+  if {[string match u_regs.* [get_full_name $pin]]} {set pin} else continue
+}]
+set delay_cells {}
+foreach inst [$block getInsts] {
+  if {[string match axi_clk_delay* [$inst getName]]} { lappend delay_cells [$inst getName] }
+}
+set delay_cells [lsort -dictionary $delay_cells]
+set offsets {}
+set cell_delays {}
+foreach corner [flow_corners] {
+  lappend offsets [expr {[mean [arrivals $axi_pins axi_clk $corner]] - [mean [arrivals $block_pins clk $corner]]}]
+  lappend cell_delays [mean [lmap name $delay_cells {
+    expr {[clock_arrival [get_pins $name/Y] axi_clk $corner] - [clock_arrival [get_pins $name/A] axi_clk $corner]}
+  }]]
+}
+set removed 0
+set best_miss [tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]]
+for {set count 1} {$count <= [llength $delay_cells]} {incr count} {
+  set miss [tcl::mathfunc::max {*}[lmap offset $offsets delay $cell_delays {expr {abs($offset - $count * $delay)}}]]
+  if {$miss < $best_miss} {
+    set removed $count
+    set best_miss $miss
+  }
+}
+puts "eco: axi_clk against clk at the register block, [join [lmap offset $offsets {format %.1f $offset}] { and }] ps;\
+ $removed of [llength $delay_cells] delay cells removed, [format %.1f $best_miss] ps expected"
+if {$removed > 0} {
+  set names [lrange $delay_cells end-[expr {$removed - 1}] end]
+  unset_dont_touch [get_cells $names]
+  remove_buffers {*}$names
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+}
 # sign-off's extraction read the region inputs 9 ps slower than this one
 repair_timing -setup_margin 20 -hold_margin 10
 detailed_placement

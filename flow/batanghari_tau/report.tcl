@@ -134,6 +134,18 @@ proc report_clock_figures {name} {
     }
   }
   close $detail
+
+  # buffers that hold repair inserted, which it names hold*, and the worst
+  # slew at an SRAM clock pin
+  set hold_buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} { incr hold_buffers }
+  }
+  puts $summary [format "%-18s %d" hold_buffers $hold_buffers]
+  set slews [lmap pin [get_pins -quiet *.u_sram.u_ram/clk] { get_property $pin slew_max }]
+  if {[llength $slews] > 0} {
+    puts $summary [format "%-18s %.1f" sram_clock_slew_ps [tcl::mathfunc::max {*}$slews]]
+  }
   close $summary
   # a tile's clk pin is early by its own insertion delay, which plain skew
   # counts against the registers

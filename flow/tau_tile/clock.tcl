@@ -4,9 +4,11 @@ source [file join [file dirname [info script]] report.tcl]
 load_stage 2_place $::env(SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# tree from the south-middle clk pin
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+# Tree from the south-middle clk pin, in SLVT buffers. The tile's own
+# insertion delay adds to the top's, and with RVT buffers it was 269 ps
+# at SS.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
   -max_skew 25
 
 # constraints again with the tree built, so that port delays count from the
