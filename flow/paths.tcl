@@ -307,6 +307,105 @@ proc report_clock_groups {clock} {
     [llength $registers] [expr {$highest - $lowest}] $lowest $low_pin $highest $high_pin]
 }
 
+# The clock path of each port register and tile clock pin, cut into the
+# trunk to the middle, the tree's distribution, the clock gate with its own
+# tree and the leaf buffer, as midway latencies at the end of each part.
+proc clock_driver {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} { return "" }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    return $driver
+  }
+  return ""
+}
+
+proc clock_parts {sink} {
+  set parts [dict create trunk 0.0 distribution 0.0 gate 0.0 leaf 0.0 clock clk]
+  set stages 0
+  set pin $sink
+  set sink_time [latency $sink]
+  set chain {}
+  while 1 {
+    set driver [clock_driver $pin]
+    if {$driver eq ""} { break }
+    set cell [$driver instance]
+    lappend chain [list [get_full_name $cell] [latency $driver]]
+    set next [get_pins -quiet "[get_full_name $cell]/A"]
+    if {[llength $next] == 0} { set next [get_pins -quiet "[get_full_name $cell]/CLK"] }
+    if {[llength $next] != 1} { break }
+    set pin $next
+  }
+  set previous 0.0
+  set index 0
+  set count [llength $chain]
+  foreach item [lreverse $chain] {
+    lassign $item name time
+    incr index
+    if {[string match axi_clk_line_* $name]} { dict set parts clock axi_clk }
+    if {[string match clock_spine_* $name] || [string match axi_clk_line_* $name] || [string match axi_clk_delay* $name]} {
+      set part trunk
+    } elseif {[string match *u_icg* $name] || [regexp {^clk(buf|net)_[0-9_]*(f_)?g_} $name]} {
+      set part gate
+    } elseif {$index == $count} {
+      set part leaf
+    } else {
+      set part distribution
+    }
+    dict set parts $part [expr {[dict get $parts $part] + $time - $previous}]
+    set previous $time
+  }
+  dict set parts leaf [expr {[dict get $parts leaf] + $sink_time - $previous}]
+  dict set parts levels $count
+  return $parts
+}
+
+proc report_clock_parts {clock} {
+  set found {}
+  foreach {side ports} [list endpoint [all_inputs -no_clocks] startpoint [all_outputs]] {
+    set filter [expr {$side eq "endpoint" ? "-from" : "-to"}]
+    foreach path [find_timing_paths $filter $ports -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      lappend found [get_property $path $side]
+    }
+  }
+  set sinks {}
+  foreach pin $found {
+    if {[get_property $pin is_port] || [on_macro $pin]} { continue }
+    set clock_pin [clock_pin $pin]
+    if {$clock_pin eq ""} { continue }
+    dict set sinks [get_full_name $clock_pin] $clock_pin
+  }
+  set tiles [get_pins -quiet g_tile*.u_tile/clk]
+  line "== $clock path by part, midway latency at the end of each part (ps)"
+  line [format "%-24s %6s %8s %8s %8s %8s %8s %8s" sinks count trunk distribution gate leaf total levels]
+  set rows {}
+  foreach pin [dict values $sinks] {
+    set parts [clock_parts $pin]
+    dict lappend rows port_registers_[dict get $parts clock] $parts
+  }
+  foreach pin $tiles {
+    dict lappend rows tile_clock_pins [clock_parts $pin]
+  }
+  foreach label {port_registers_clk port_registers_axi_clk tile_clock_pins} {
+    if {![dict exists $rows $label]} { error "paths: no $label for the clock parts" }
+    set sums [dict create trunk 0.0 distribution 0.0 gate 0.0 leaf 0.0 levels 0]
+    foreach parts [dict get $rows $label] {
+      foreach part {trunk distribution gate leaf levels} {
+        dict set sums $part [expr {[dict get $sums $part] + [dict get $parts $part]}]
+      }
+    }
+    set count [llength [dict get $rows $label]]
+    set means [dict map {part value} $sums { expr {$value / double($count)} }]
+    set total [expr {[dict get $means trunk] + [dict get $means distribution] + [dict get $means gate] + [dict get $means leaf]}]
+    line [format "%-24s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f" $label $count [dict get $means trunk] \
+      [dict get $means distribution] [dict get $means gate] [dict get $means leaf] $total [dict get $means levels]]
+  }
+  foreach tile [lsort -dictionary [lmap pin $tiles {get_full_name $pin}]] {
+    set parts [clock_parts [get_pins $tile]]
+    line [format "%-24s %6d %8.1f %8.1f %8.1f %8.1f %8.1f %8d" [lindex [split $tile .] 0] 1 [dict get $parts trunk] \
+      [dict get $parts distribution] [dict get $parts gate] [dict get $parts leaf] [latency [get_pins $tile]] [dict get $parts levels]]
+  }
+}
+
 # routed length, the long side of each wire shape summed
 proc wire_length {net} {
   set wire [$net getWire]
@@ -378,6 +477,7 @@ proc report_clock_slew {count} {
 
 if {[info exists ::env(CLOCK_GROUPS)] && $::env(CLOCK_GROUPS) ne ""} {
   report_clock_groups $::env(CLOCK_GROUPS)
+  report_clock_parts $::env(CLOCK_GROUPS)
   report_clock_slew 5
 }
 
