@@ -1,29 +1,29 @@
 name,figure,value
 batanghari_tau,bench_block_latency_cycles,80
 batanghari_tau,bench_event_interval_cycles,24
-batanghari_tau,cell_area_um2,11226.3
+batanghari_tau,cell_area_um2,10683.2
 batanghari_tau,core_area_um2,225362
 batanghari_tau,die_area_um2,228256
 batanghari_tau,excepted_endpoints,0
 batanghari_tau,exceptions,2
-batanghari_tau,hold_slack_ns,0.012229
+batanghari_tau,hold_slack_ns,0.011879
 batanghari_tau,period_ns,0.941
-batanghari_tau,power_mw,185.273
-batanghari_tau,setup_slack_ns,0.011076
+batanghari_tau,power_mw,184.541
+batanghari_tau,setup_slack_ns,0.068266
 batanghari_tau,synth_cells,45739
 batanghari_tau,timed_endpoints,71246
-batanghari_tau,wire_length_um,631177
+batanghari_tau,wire_length_um,691489
 tau_tile,bench_event_interval_cycles,24
 tau_tile,bench_tile_latency_cycles,57
-tau_tile,cell_area_um2,8361.72
+tau_tile,cell_area_um2,8292.03
 tau_tile,core_area_um2,12463.7
 tau_tile,die_area_um2,12955.1
 tau_tile,excepted_endpoints,0
 tau_tile,exceptions,2
-tau_tile,hold_slack_ns,0.010647
+tau_tile,hold_slack_ns,0.010869
 tau_tile,period_ns,0.941
-tau_tile,power_mw,13.0505
-tau_tile,setup_slack_ns,0.043203
+tau_tile,power_mw,12.9371
+tau_tile,setup_slack_ns,0.038498
 tau_tile,synth_cells,49985
 tau_tile,timed_endpoints,34744
-tau_tile,wire_length_um,294675
+tau_tile,wire_length_um,291789
