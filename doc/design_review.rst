@@ -8,7 +8,9 @@ the change that the specification now carries, and the test or run that
 covers it. Tests are named as bench runs (``tile:NAME`` in
 ``tb/tau_tile_tb.sv``, ``top:NAME`` in ``tb/batanghari_tau_tb.sv``); runs
 are recorded under ``runs/``. A later review of the plan added B1 to B5,
-each of which was run against the design as it stood at RTL freeze.
+each of which was run against the design as it stood at RTL freeze. The
+clock structure of release 1.1 was reviewed the same way, with the
+specification's clocking sections and a first layout of it (C1 to C8).
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +206,84 @@ each of which was run against the design as it stood at RTL freeze.
        response. Exactly one response each, SLVERR with read data 0 and
        the reset value where the reset came first, OKAY otherwise, and
        no hang. It failed at the one offset before the fix
+   * - C1
+     - The ``axi_clk`` trim, made on placement estimates, did not hold
+       once routed: ``axi_clk`` came out 54.2 ps late against the
+       register block at SS and 19.8 ps at FF, which cost crossings 44 ps
+       of setup at SS and up to 20 ps of hold at FF (nothing failed).
+     - medium
+     - The ECO measures the offsets on the extracted wires and removes
+       as many delay cells as bring both corners nearest zero.
+     - ``eco:`` line of the ECO log and the stage's clock figures:
+       +8.9 ps at SS and -6.2 ps at FF after two cells came off (run
+       clock-8)
+   * - C2
+     - The text said that ``axi_clk`` ran in the trunk's own buffers and
+       that every tree buffer was a ``BUFx4``, ``BUFx8`` or ``BUFx12``.
+       The line has buffers of its own, turns back before the middle and
+       shares no cell with ``clk``, so crossings get no clock reconvergence
+       credit, and the gated branches use ``BUFx12f``, ``BUFx16f`` and
+       ``BUFx24``, with RVT ``BUFx2`` delay cells on ``axi_clk``.
+     - low
+     - Specification corrected (Clock distribution).
+     - reading of the routed netlist
+   * - C3
+     - Tiles 0, 1 and 5 receive ``clk`` 25 to 30 ps after the other tiles,
+       so their registers run up to 34 ps after the top's mean at SS, and
+       the top's registers spread over 45 ps against a skew target of
+       25 ps. The tile boundary still holds 25.6 ps at FF.
+     - medium
+     - Not rebalanced in this release. The specification states the
+       spread, and the worst-path report gives each tile pin's arrival by
+       part.
+     - ``make report-paths`` (clock path by part), sign-off slack at FF
+   * - C4
+     - The top's timing view at SS asked the AXI address inputs for 6.7
+       ps more setup than the layout (limit 5.6 ps). The view times inner
+       paths with every output at the largest load of its tables, and
+       ``s_axi_awready`` also drives logic inside, whose slew then rose
+       from 23 to 40 ps.
+     - medium
+     - The ECO gives each output that also feeds logic inside a buffer of
+       its own next to its pin (six outputs).
+     - ``make check-views``: passes, the AXI groups within 2.1 ps
+   * - C5
+     - The text said that each chain ends next to its ``scan_out`` pin.
+       After the second stitching the last flip-flops lie 52 to 380 um
+       from the pins.
+     - medium
+     - The chain closes on the leaf of its band nearest its pin, and the
+       specification gives the distances. ``scan_out`` keeps 238 ps of
+       setup at SS and 70 ps of hold at FF.
+     - ``make check-scan``, sign-off slack
+   * - C6
+     - The text said that ``func`` leaves the path from ``scan_in`` to the
+       first flip-flop untimed. It is timed, carries the input's hold
+       padding, and is the top's worst setup path (+57.3 ps at SS in the
+       first sign-off timing run).
+     - medium
+     - Specification corrected (Scan). The path stays above the setup
+       target, so the padding was not moved.
+     - sign-off setup report, ``func`` at SS
+   * - C7
+     - The floor was derived on the flow's parasitics, midway between the
+       edges, and compared with a target on the late edge. On sign-off's
+       parasitics a trunk stage is 43.4 ps late, and the late mean of the
+       port registers was about 803 ps against the 800 ps target.
+     - medium
+     - The floor is derived on the late edge with sign-off's stage delay,
+       and the trunk's stages were lengthened to 114 um, which took 23 ps
+       from the registers.
+     - ``make check-views``: 756.9 ps late at SS on the flow's
+       extraction; sign-off's midway mean 730.8 ps, about 767 ps late
+       (run clean-signoff-4)
+   * - C8
+     - Cases that held: port registers within 16.4 ps of their clock's
+       mean at every corner against a bar of 47.1 ps; the tiles' views at
+       every corner; SRAM input hold at FF (23.4 ps), SRAM read data
+       setup at SS (116.1 ps); hops inside one leaf (17 hold buffers in
+       all); lockup latches (25.0 ps of hold); 16 chains with their
+       latches in order.
+     - none
+     - None needed.
+     - sign-off timing of the first layout, ``make check-scan``

@@ -615,16 +615,84 @@ a tile and 2% at the top.
 Clock distribution
 ==================
 
-``clk`` runs unloaded from the west pin to the middle of the strip, and a
-balanced binary tree (middle, quarter points, column taps), equal in
-wire length and buffers to every column, reaches each tile's ``clk`` pin
-and each column's top logic, allowing for the tile's insertion delay.
-A trunk fed from one end would place the region-input registers of
-regions 0 and 7 about 170 ps either side of their mean arrival, against
-a window of 5% of the period (47 ps). SRAM clock pins hang on the
-register tree, each on a leaf buffer of its own beside the nearest register
-leaf, because its clock pin loads as much as 40 register pins. ``axi_clk``
-has a small tree in the west column.
+``clk`` enters at the middle of the west edge. Its first buffer stands
+beside the pin, and an unloaded trunk of five more ``BUFx12`` buffers,
+114 um apart, runs east in the channel between the south band and the
+tiles to the middle of the strip. From there the tree is balanced to
+every register of the top and to each tile's ``clk`` pin, with each
+tile's own insertion delay taken from its timing view, so that the
+tiles' registers and the top's aim at one arrival. Branches behind clock
+gates are built first and the main tree is balanced against them with a
+skew target of 25 ps. Clock nets route on M4 to M7, and the tree's own
+nets take the tree builder's non-default rule (double spacing). The
+trunk's stage length was chosen by layout runs: stages of 95 um left the
+registers 23 ps later at SS, and stages of 190 um no longer tracked the
+``axi_clk`` line over the corners.
+
+The buffers are SLVT at both levels. The main trees use ``BUFx4``,
+``BUFx8`` and ``BUFx12``, and the tree builder gives the branches behind
+clock gates ``BUFx12f``, ``BUFx16f`` and ``BUFx24``. The only RVT cells on
+a clock are the ``BUFx2`` delay cells of ``axi_clk``. An RVT ``BUFx12``
+took 48 ps of cell delay a stage at SS where the SLVT one takes 29 to 31
+ps, and with RVT buffers the cell delays of the 13 stages from the pin
+to a tile, and the tile's own tree, made up most of an insertion delay
+of more than a period. The tile's tree runs from its south-middle ``clk`` pin.
+
+``axi_clk`` enters on the west edge below ``clk``. It runs east beside the
+trunk through buffers of its own at the same spacing, turns back at the
+fourth trunk position (457 um) and returns west, so that its delay
+follows the trunk's over the corners. The two clocks share no cell, so a
+crossing between them gets no clock reconvergence credit. Delay cells at
+the west end trim ``axi_clk`` against the mean ``clk`` arrival at the
+register block, first on placement estimates in the clock stage, which
+minimizes the larger of the offsets at SS and FF, and then again in the
+ECO on the extracted wires, where cells are removed. A small tree in the
+west column reaches the ``axi_clk`` registers.
+
+Each SRAM's clock pin (25 fF, the load of about 40 register pins) has a
+``BUFx8`` leaf of its own beside the pin. Its input is the net of the
+``clk`` tree within 80 um of the SRAM that clocks the SRAM 7% of the
+latency ahead of the mean of the registers that write it, on placement
+estimates. On the first routed layout of this structure the leads were
+26.8 to 42.7 ps at FF (5.3% to 8.7%). The SRAM holds its inputs for 50
+ps, and when it was clocked from the nearest register leaf it took about
+4,000 hold buffers on its inputs.
+The lead comes out of the setup of the SRAM's inputs, which keep more
+than 170 ps at SS, and adds to that of its read data. Only a net that
+reaches the ``clk`` pin through buffers alone is used.
+
+After the tree is built, the ``clk`` part of each scan chain is
+stitched again a clock leaf at a time (see Scan), since a scan hop
+between two leaves needs hold buffers and one within a leaf does not.
+
+The tree builder does not hold every sink to the skew target. Tiles 0, 1
+and 5 receive ``clk`` 17 to 29 ps after the other tiles, and the top's
+registers spread over about 50 ps at SS. The run records give the
+measured figures for each release.
+
+Insertion delay floor
+---------------------
+
+The insertion delay at the top's port registers cannot fall below the
+delay from the ``clk`` pin to the farthest tile's ``clk`` pin plus the
+tile's own insertion delay, because the tree brings every register to
+one arrival. The farthest tile pin is tile 7's, at (1071, 91) um, and
+the ``clk`` pin is at (0, 100) um, so the route is at least 1,080 um.
+The floor is taken on the late edge at SS with the sign-off extraction,
+which reads a clock path a few per cent slower than the flow's own. In
+the release layout a trunk stage of 114 um takes 43.7 to 52.3 ps on the
+late edge, 47.1 ps on average, or 0.415 ps/um. The tile's own insertion
+delay is 190.2 ps midway at SS in its sign-off, 199.7 ps on the late
+edge. The floor is therefore
+
+   0.415 ps/um x 1,080 um + 199.7 ps = 648 ps (late edge, SS).
+
+The target of at most 800 ps lies 152 ps above it, and that margin goes
+to the tree's branching levels between the middle and the columns and
+to the leaf levels. With RVT buffers, as in release 1.0, a trunk stage
+of 95 um took 67.3 ps late (0.71 ps/um) and the tile's tree 278 ps,
+which puts the floor at about 1,045 ps, so no layout with RVT clock
+buffers could meet 800 ps.
 
 Scan
 ====
@@ -634,9 +702,21 @@ their test enable. Each level has 16 chains, stitched by location. Top
 chain ``k`` enters at ``scan_in[k]`` and first runs through the top's
 ``axi_clk`` flip-flops of its band in the west column. It then runs
 through chain ``k`` of tiles 0 to 7 in order and returns west through the
-top's ``clk`` flip-flops of its band, from east to west, so that it ends
-next to its ``scan_out`` pin. A lockup latch is placed at each tile
-hand-off and after tile 7.
+top's ``clk`` flip-flops of its band, from east to west, to its
+``scan_out`` pin. A lockup latch is placed at each tile hand-off and after
+tile 7.
+
+At the top, the ``clk`` part of the chains is stitched a second time once
+the clock tree is built. The flip-flops are grouped by the net on their
+clock pin, the groups fill the 16 bands from south to north by their
+mean height, and each band runs from east to west a group at a time. A
+hop inside one leaf needs no hold buffer, since both flip-flops share
+their whole clock path. Stitched by location alone, two thirds of the
+hops joined two leaves, and they took 8,510 hold buffers. Each chain
+ends on the leaf of its band nearest its ``scan_out`` pin. The pins sit
+together at the middle of the west edge, so the last flip-flop of a chain
+lies 52 to 380 um from its pin, the farthest for the two chains of the
+north band.
 
 The top's own segment is split around the tiles because both scan ports
 are on the west edge. The order with the whole segment ahead of the tiles
@@ -646,9 +726,11 @@ wire, which is a functional path with the 400 ps output budget of
 other order with a lockup latch as the first cell behind ``scan_in`` missed
 setup into tile 0 by up to 122 ps, because the latch leaves half a cycle
 after the hold padding that the input needs at the fast corner (run
-top-route-1). With a flip-flop first, that padding lies on a scan input,
-which ``func`` leaves untimed, and the way back from tile 7 is a string of
-short scan hops. ``scan_en`` is a buffered net, never a scan flip-flop's output.
+top-route-1). With a flip-flop first, that padding lies on the path from
+``scan_in`` to the flip-flop's scan input, and the way back from tile 7
+is a string of short scan hops. ``func`` still times that path, with the
+380 ps input budget, and it is the top's worst setup path. ``scan_en``
+is a buffered net, never a scan flip-flop's output.
 
 Partition budgets
 =================

@@ -188,8 +188,8 @@ estimate_parasitics -placement
 # it was clocked up to 77 ps after the registers that write it at FF, so
 # its inputs took about 4,000 hold buffers. Each SRAM therefore moves to
 # the net of the tree, within 80 um, that clocks it 7% of their latency
-# ahead of those registers (40 ps at FF). Its read data has the half
-# period of slack that this costs.
+# ahead of those registers (40 ps at FF). The lead comes out of the
+# setup of its inputs, which keep more than 170 ps at SS.
 set sram_lead 0.07
 proc writing_registers {sram} {
   set found {}
