@@ -14,7 +14,7 @@ block and what was and was not checked.
 Delivered files
 ===============
 
-The files of release 1.0, as run clean-signoff-3 on commit c696c87 wrote them:
+The files of release 1.1, as run clean-signoff-4 on commit e81549f wrote them:
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +26,8 @@ The files of release 1.0, as run clean-signoff-3 on commit c696c87 wrote them:
      - 2,041
      - ``4984e3e6e49f415f01daf06a6f59465d2cb14d8104218e325e2569d631dfdef3``
    * - ``batanghari_tau.gds``
-     - 232,526,948
-     - ``b4e4d301f8f4446ff40c1f052e30df340d281d5203dc1fb77758493e1952dbde``
+     - 234,704,480
+     - ``09a2fe3f3e707b478d2dbe5440f6c2b3ca41cf4d7bbd4fe79a228158ae480456``
    * - ``batanghari_tau.lef``
      - 118,321
      - ``39a11fc5b76fdf6580c891c5c63334e3f79fbff263e0991c3e018141dc30f429``
@@ -35,26 +35,26 @@ The files of release 1.0, as run clean-signoff-3 on commit c696c87 wrote them:
      - 1,640
      - ``1842697fc12b3e831e2b3e05196c6fcc0923c594596cdc137a6bb8e49342396e``
    * - ``batanghari_tau.spef``
-     - 89,750,968
-     - ``00c4f63807e61b2073d5377f48b316bc368aadda26308f36e118ac8e39011686``
+     - 94,695,547
+     - ``30fda7d2dc32ab04d2fc9c505c7b5200c9a6218e851f84b792aa6e7b02e09562``
    * - ``batanghari_tau.v``
-     - 14,242,382
-     - ``15a09c09f6c80ffb03c73f88bdb99fbee4093630abff95e0352e51751fc88751``
+     - 13,693,291
+     - ``11d8f2dcf3fbbb85349ab645815637bfd39c51841a022cd505240bb43fafa9ed``
    * - ``batanghari_tau_ff.lib``
-     - 1,417,818
-     - ``c7f605d3f218d65613a2a6c76025d75c99de74db166ed4fac9964515b55e8bbf``
+     - 1,424,637
+     - ``f5d4093d68bd08f014d2efc1e75aea03c2ec5536d88c2b611883c4e5ed56acbf``
    * - ``batanghari_tau_ss.lib``
-     - 1,432,019
-     - ``b9681f5c6e805efc76afb01e3fe4f37a2cd4f7f96dff9c290270758e52f91f63``
+     - 1,433,600
+     - ``8c18a6e8e409a4743e6f3244ec591a87bd2448b4e7b4f0e364096eef5f7b24a9``
    * - ``batanghari_tau_tt.lib``
-     - 1,439,785
-     - ``43df145a67ca9e1a258a221a795969950a4a0bfdd96dd09f324584e81c712eaf``
+     - 1,425,299
+     - ``28ad59362982c63cb3da9029b707af286d6514d9e1b2e173c6f6e0b2de31ed0e``
    * - ``tau_tile.func.sdc``
      - 1,449
      - ``697f0d042de03405b5ec3838537302a42a91cbc69d3f92fab61b978c178c48cf``
    * - ``tau_tile.gds``
-     - 87,885,274
-     - ``427088cc2dc8bd3001da7977688c0b6daa0b1bc8d5eac63bb904c347454c2a2b``
+     - 88,547,926
+     - ``16da46ac9fcc8d3b9b577cefbea78264615b270104b0547a7c29176523c327e2``
    * - ``tau_tile.lef``
      - 37,055
      - ``eab93645082cc7b9b03b3d50e970309d37e970e9dd71d257188bcd59d3bbd04c``
@@ -62,20 +62,20 @@ The files of release 1.0, as run clean-signoff-3 on commit c696c87 wrote them:
      - 784
      - ``d4b9360b9572d98244775d554b07c0d603e85a58ebb5e482b9fbd5f6264d68df``
    * - ``tau_tile.spef``
-     - 62,415,019
-     - ``de520fbbd0c57d781462ebef5a0428bd07c2e6de7b266b3e02591eed01072237``
+     - 62,355,407
+     - ``79fcb6482ee3b045803e892ef6d648f344442a8d5c29eb83c8844a87bf587359``
    * - ``tau_tile.v``
-     - 13,685,497
-     - ``b8ae541f82572986a162fedca91e0b3babf2942aaa3cf426e49bac6f5373903f``
+     - 13,629,150
+     - ``53466a6309a6340ccf558dcfe8fe84ba11373fe1881b6c0f8f6166e6b93783b4``
    * - ``tau_tile_ff.lib``
-     - 631,666
-     - ``6dbc0702e05be5426d8a8f0e72f92ebc2423ec4085bf9dd02f2d8d368c102d49``
+     - 617,793
+     - ``ad4bb50e2156cb90ff9586562f4c2784713bba676cbce56dd3dc31dce0aebae4``
    * - ``tau_tile_ss.lib``
-     - 618,233
-     - ``c005dd05cac611fb7c7c9514ec3777ad0b6ab762b6696977951cb5979d440fa2``
+     - 599,187
+     - ``70130ee184d1567901279ad4d85b46294584033031db221b1121f561bf6a1c31``
    * - ``tau_tile_tt.lib``
-     - 627,732
-     - ``060135d9d220db22d868eb2a57fdeec58598004c13fb1c8a5b5c16acea8e2d3a``
+     - 610,714
+     - ``040a17594a436fb6688916e71a77e28142d6abf28d08211a8c9f9fa1afe2e21f``
 
 Each timing model is written with only its own corner loaded, from the
 functional constraints with ``scan_en`` left free and without input
@@ -83,8 +83,8 @@ driving cells, so it holds the shift paths too. The layout has one
 extraction corner, so one SPEF serves every corner. The models were
 checked against the timer on the routed layout with its SPEF (``make
 check-views``): every input's setup and hold and every output's
-clock-to-output, at SS, TT and FF, agree within 5.2 ps for every
-port group (run record *Timing models against the routed layout*).
+clock-to-output, at SS, TT and FF, agree within 4.0 ps for every
+port group (``make check-views``, run clean-signoff-4).
 
 The clock-to-output tables of the models carry no timing derate, while
 their setup and hold tables do. A chip timer that applies the block's
@@ -93,7 +93,7 @@ layout. Read raw, a clock-to-output is about 5% short at each corner.
 
 The models time ``scan_en`` as a single-cycle input. With the clock
 uncertainty, ``scan_en`` needs a window of about 1,490 ps around a
-``clk`` edge at SS and 910 ps at FF, which functional timing at 941 ps
+``clk`` edge at SS and 1,010 ps at FF, which functional timing at 941 ps
 cannot give at SS, so a chip timer that leaves ``scan_en`` free in
 functional timing reports it failing. The chip must hold ``scan_en`` constant in
 functional timing, or copy the block's multicycle paths for it (setup 4
@@ -107,64 +107,134 @@ Clocks
 ``axi_clk`` must be divided from ``clk`` and synchronous to it, with its
 rising edges on every second rising edge of ``clk``. The block times every
 path between the two as a single-cycle path and has no synchronizer
-between them. Inside the block, ``clk`` runs unloaded to the middle of
-the strip and is balanced from there to every column, so the insertion
-delay seen at the pin is the same for every region.
+between them. Inside the block, ``clk`` runs unloaded from a buffer at
+its pin to the middle of the strip and is balanced from there to every
+column, so the insertion delay seen at the pin is the same for every
+region. ``axi_clk`` runs beside the trunk out and back in buffers of its
+own and is trimmed to ``clk`` at the register block, within 9 ps at SS
+and FF on the flow's extraction. Both levels' clock trees are SLVT.
 
 The insertion delay from each clock pin to the port registers (the first
 register behind an input, the last ahead of an output), as the timer
-gives it on the routed layout one corner at a time:
+gives it on the routed layout with the flow's extraction, one corner at a
+time, on the late edge (``make check-views``, run clean-signoff-4):
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - Clock
+     - Side
+     - Registers
      - Mean (ps)
      - Min (ps)
      - Max (ps)
      - Spread (ps)
    * - SS
-     - ``clk``
-     - 1,046.8
-     - 1,027.5
-     - 1,063.3
-     - 35.8
+     - ``axi_clk``
+     - inputs
+     - 54
+     - 767.2
+     - 761.2
+     - 775.0
+     - 13.8
    * - SS
      - ``axi_clk``
-     - 1,066.2
-     - 1,055.2
-     - 1,073.5
-     - 18.3
-   * - TT
+     - outputs
+     - 23
+     - 769.0
+     - 767.0
+     - 770.6
+     - 3.6
+   * - SS
      - ``clk``
+     - inputs
+     - 321
+     - 756.9
+     - 743.0
      - 774.6
-     - 758.8
-     - 789.8
-     - 31.0
+     - 31.6
+   * - SS
+     - ``clk``
+     - outputs
+     - 70
+     - 756.2
+     - 746.9
+     - 770.9
+     - 24.0
    * - TT
      - ``axi_clk``
-     - 790.3
-     - 780.0
-     - 797.0
-     - 17.0
-   * - FF
+     - inputs
+     - 54
+     - 600.7
+     - 598.1
+     - 606.1
+     - 8.0
+   * - TT
+     - ``axi_clk``
+     - outputs
+     - 23
+     - 599.5
+     - 598.1
+     - 600.7
+     - 2.6
+   * - TT
      - ``clk``
-     - 610.9
-     - 594.3
-     - 624.8
-     - 30.5
+     - inputs
+     - 321
+     - 598.2
+     - 589.1
+     - 611.9
+     - 22.8
+   * - TT
+     - ``clk``
+     - outputs
+     - 70
+     - 594.7
+     - 588.8
+     - 610.6
+     - 21.8
    * - FF
      - ``axi_clk``
-     - 626.0
-     - 609.3
-     - 636.3
-     - 27.0
+     - inputs
+     - 54
+     - 507.8
+     - 501.6
+     - 515.0
+     - 13.4
+   * - FF
+     - ``axi_clk``
+     - outputs
+     - 23
+     - 504.6
+     - 501.6
+     - 506.4
+     - 4.8
+   * - FF
+     - ``clk``
+     - inputs
+     - 321
+     - 510.5
+     - 502.0
+     - 522.2
+     - 20.2
+   * - FF
+     - ``clk``
+     - outputs
+     - 70
+     - 505.6
+     - 500.4
+     - 523.3
+     - 22.9
 
-The models' clock-to-output includes this delay: ``tau_valid`` leaves
-1,225 ps after the rising ``clk`` edge at SS, of which about
-1,046 ps is insertion. The chip's tree must balance the
-regionizer's and the global trigger's registers against it.
+Sign-off's own extraction reads the clock paths a few per cent slower.
+Its mean arrival at the ``clk`` registers, midway between the edges, is
+730.8, 581.0 and 498.6 ps at SS, TT and FF, where the flow's extraction
+gives 706.3 ps at SS and 475.3 ps at FF. Release 1.0 gave 1,046.8 ps at
+SS on the flow's extraction, so a chip tree balanced for release 1.0
+must be balanced again. The models' clock-to-output includes this delay,
+and the chip's tree must balance the regionizer's and the global
+trigger's registers against it.
 
 In scan shift both clocks run at 4.0 ns (250 MHz) with ``scan_en``
 high.
@@ -229,19 +299,19 @@ Measured at the ports
    * - tile latency, first candidate in to last tau out
      - 60 cycles
      - 57 cycles
-     - tile bench ``+test=latency``, clean-signoff-3
+     - tile bench ``+test=latency``, clean-signoff-4
    * - block latency, last region word in to last tau out
      - 84 cycles
      - 80 cycles
-     - top bench ``+test=latency``, clean-signoff-3
+     - top bench ``+test=latency``, clean-signoff-4
    * - sustained event interval
      - 24 cycles
      - 24 cycles
-     - ``+test=workload`` at both levels, clean-signoff-3
+     - ``+test=workload`` at both levels, clean-signoff-4
    * - claim arbiter loop, routed slack at SS with no timing exception
      - not negative
-     - +165.4 ps, ``claimed[8]`` to ``claimed[13]`` of ``u_classifier.u_claim_arbiter``, 11 levels of logic
-     - ``make check-claim-loop``, clean-signoff-3
+     - +139.3 ps, ``claimed[6]`` to ``claimed[12]`` of ``u_classifier.u_claim_arbiter``, 11 levels of logic
+     - ``make check-claim-loop``, clean-signoff-4
 
 Resets
 ======
@@ -273,18 +343,18 @@ north to south every 21.6 um for each rail.
    * - Figure
      - Value
    * - total power, workload activity at TT, 941 ps
-     - 185.3 mW
+     - 184.5 mW
    * - current in ``VDD`` and in ``VSS`` (the same)
-     - 265 mA
+     - 264 mA
    * - tiles and SRAMs
-     - 160.5 mW, each tile at the 13.05 mW of its own workload run, each
+     - 159.6 mW, each tile at the 12.94 mW of its own workload run, each
        SRAM at its Liberty view and the 4 mW assumed
    * - the top's own logic
-     - 24.8 mW, of which 8.1 mW in its clock tree
+     - 25.0 mW, of which 8.6 mW in its clock tree
    * - leakage of the top's own logic at TT (the tiles' is in their figure)
-     - 1.21 mW
+     - 1.24 mW
    * - static drop, worst rail
-     - 0.97% of the supply in the top (limit 2%), 0.27% in a tile (limit
+     - 0.97% of the supply in the top (limit 2%), 0.23% in a tile (limit
        1%)
 
 The activity is that of the top bench's ``workload`` run, one event every
@@ -313,72 +383,73 @@ many cycles as the longest chain holds flip-flops.
      - of which in the tiles
      - Lockup latches
    * - 0
-     - 5,332
+     - 5,342
      - 4,296
      - 9
    * - 1
-     - 5,341
+     - 5,333
      - 4,304
      - 9
    * - 2
-     - 5,342
+     - 5,345
      - 4,304
      - 9
    * - 3
-     - 5,341
+     - 5,337
      - 4,304
      - 9
    * - 4
-     - 5,341
+     - 5,346
      - 4,304
      - 9
    * - 5
-     - 5,341
+     - 5,349
      - 4,304
      - 9
    * - 6
-     - 5,342
+     - 5,341
      - 4,304
      - 9
    * - 7
-     - 5,341
+     - 5,349
      - 4,304
      - 9
    * - 8
-     - 5,332
+     - 5,331
      - 4,296
      - 9
    * - 9
-     - 5,342
+     - 5,338
      - 4,304
      - 9
    * - 10
-     - 5,341
+     - 5,326
      - 4,304
      - 9
    * - 11
-     - 5,342
+     - 5,345
      - 4,304
      - 9
    * - 12
-     - 5,340
-     - 4,304
-     - 9
-   * - 13
-     - 5,342
-     - 4,304
-     - 9
-   * - 14
      - 5,341
      - 4,304
      - 9
+   * - 13
+     - 5,339
+     - 4,304
+     - 9
+   * - 14
+     - 5,343
+     - 4,304
+     - 9
    * - 15
-     - 5,342
+     - 5,338
      - 4,304
      - 9
 
-Chains are stitched by placement, so their order is given only by the
-netlist that is delivered.
+Chains are stitched by placement and, at the top, again by clock leaf
+once the tree is built, so their order is given only by the netlist
+that is delivered. The order differs from release 1.0's.
 
 SRAM
 ====

@@ -2,18 +2,112 @@
 batanghari-tau: release notes
 =================================
 
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 is the hardened block at commit 1c4e970, tagged ``v1.0``. Its
-layouts, views and figures come from run clean-signoff-3, a ``make
-signoff`` in a new checkout with an empty build folder on commit c696c87,
-followed by ``signoff run --release`` on that build at both levels (run
-release-1: SIGNOFF PASS with 28 checks in the tile and 30 in the top,
-nothing open). The commits between c696c87 and the release commit change
-only documents and the sign-off record. ``make signoff`` rebuilds every
-result of the release from the committed files. CI passed on commit
-1c4e970 in 963 s, from an empty build folder and an empty home folder.
+Release 1.1 is the hardened block at commit the commit tagged ``v1.1``, tagged
+``v1.1``. Its layouts, views and figures come from run clean-signoff-4, a
+``make signoff`` in a new checkout with an empty build folder on commit
+e81549f, followed by ``signoff run --release`` on that build at both
+levels (run release-2: SIGNOFF PASS, tile 28 and top 30 checks, the record's 16 figures equal at each). The commits between e81549f and
+the release commit change only documents, comments and the sign-off
+record. CI passed on commit e81549f in 987 s, from an empty build folder
+and an empty home folder. The RTL and the testbench are those of release
+1.0.
+
+Changes
+-------
+
+- Both levels' clock trees are SLVT. At the top the first buffer stands
+  at the ``clk`` pin, and the trunk runs straight along the channel under
+  the tiles in stages of 114 um. The tile's own insertion delay fell from
+  about 240 to 175 ps at SS.
+- The insertion delay from ``clk`` to the top's port registers fell from
+  1,046.8 to 756.9 ps at SS (late edge, on the flow's extraction).
+  The integration notes give the new figures at every corner, which the
+  chip's tree must match.
+- Each SRAM's clock leaf is a ``BUFx8`` tapped on the tree net that
+  clocks the SRAM ahead of the registers that write it, and the top's
+  scan chains are stitched again by clock leaf once the tree is built.
+  The top's final netlist holds 6,637 hold buffers, against
+  14,327 in release 1.0.
+- The ECO trims ``axi_clk`` on the extracted wires and gives the six
+  outputs that also feed logic inside a buffer of their own, which the
+  timing models needed to match the layout.
+- The top's scan chain order changed, and the shift simulation passes
+  on the final netlists. A tester pattern set made for release 1.0 must
+  be written again from the new netlist.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tile 1.1
+     - Top 1.1
+     - Top 1.0
+   * - sign-off (run clean-signoff-4)
+     - SIGNOFF PASS, 27 checks
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - setup slack at SS, 941 ps
+     - +38.5 ps
+     - +68.3 ps
+     - +11.1 ps
+   * - hold slack at FF
+     - +10.9 ps
+     - +11.9 ps
+     - +12.2 ps
+   * - ``clk`` insertion delay to the port registers, SS, late edge
+     - 202.3 ps
+     - 756.9 ps
+     - 1,046.8 ps
+   * - hold buffers in the final netlist
+     - 2,212 (2,680 in 1.0)
+     - 6,637
+     - 14,327
+   * - power, workload at TT (clock tree)
+     - 12.94 mW
+     - 184.5 mW (8.6 mW)
+     - 185.3 mW (8.1 mW)
+   * - clock slew at register pins, TT (limit 60 ps)
+     - 30.9 ps
+     - 24.1 ps
+     - 25.9 ps
+   * - latency (bound)
+     - 57 cycles (60)
+     - 80 cycles (84)
+     - 80 cycles
+   * - event interval
+     - 24 cycles
+     - 24 cycles
+     - 24 cycles
+   * - die
+     - 130.0 x 99.6 um, 12,955 um²
+     - 1142.4 x 199.8 um, 228,256 um²
+     - the same
+   * - static drop, worst rail (limit)
+     - 0.23% (1%)
+     - 0.97% (2%)
+     - 0.97%
+
+Known limitations
+-----------------
+
+The limitations of release 1.0 below still hold, except that the top's
+setup margin is now +68.3 ps. In addition:
+
+- The tree builder leaves tiles 0, 1 and 5 about 17 to 29 ps behind the
+  other tiles at SS, so the tiles' registers and the top's spread by
+  about 50 ps. Every path meets timing with it.
+- The scan chains end 52 to 380 um from their ``scan_out`` pins, which
+  sit together at the middle of the west edge.
+- The insertion delay figures are those of the flow's extraction, as
+  release 1.0's were. Sign-off's extraction gives a mean ``clk`` arrival
+  of 730.8 ps at SS midway between the edges, about 767 ps on the late
+  edge, a figure derived with the 5% derate rather than measured.
 
 Delivered views
 ===============
@@ -47,8 +141,21 @@ sums of the release run.
      - sign-off SDC of ``func`` and ``shift``
      - the same
 
+Release 1.0
+===========
+
+Release 1.0 is the hardened block at commit 1c4e970, tagged ``v1.0``. Its
+layouts, views and figures come from run clean-signoff-3, a ``make
+signoff`` in a new checkout with an empty build folder on commit c696c87,
+followed by ``signoff run --release`` on that build at both levels (run
+release-1: SIGNOFF PASS with 28 checks in the tile and 30 in the top,
+nothing open). The commits between c696c87 and the release commit change
+only documents and the sign-off record. ``make signoff`` rebuilds every
+result of the release from the committed files. CI passed on commit
+1c4e970 in 963 s, from an empty build folder and an empty home folder.
+
 Figures
-=======
+-------
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +201,7 @@ Figures
      - 
 
 Changes since the first signed-off build
-========================================
+----------------------------------------
 
 - A core reset now clears each ingress's framing, and the regionizer must
   start every stream after ``rst_n`` with the first word of one common
@@ -111,7 +218,7 @@ Changes since the first signed-off build
   and clock arrivals is written with every ``make signoff``.
 
 Known limitations
-=================
+-----------------
 
 - DRC is judged on sampled windows of the die, as the sign-off command
   draws them (36 of 140 in the tile, 460 of about 2,300 at the top).

@@ -340,6 +340,136 @@ cells.
      - 0 (36 and 460 windows)
      - 
      - ``signoff-5.rst``, ``excerpts/*.release-1.txt``
+   * - clock-1
+     - top, SLVT trees, trunk at the pin, scan by clock leaf
+     - ECO, routed
+     - +80.7 (flow)
+     - 0
+     - +13.0 (FF, flow)
+     - 0
+     - 0
+     - 
+     - ``clock-1.rst``
+   * - clock-2
+     - top, SRAM clocks ahead of their writers
+     - ECO, routed
+     - +84.8 (flow)
+     - 0
+     - +12.5 (FF, flow)
+     - 0
+     - 0
+     - 
+     - ``clock-1.rst``
+   * - tile-clock-1
+     - tile, SLVT tree
+     - ECO, routed
+     - +29.3 (flow)
+     - 0
+     - +11.0 (FF, flow)
+     - 0
+     - 0
+     - 
+     - ``clock-1.rst``
+   * - clock-3
+     - top on the new tile views
+     - ECO, routed; sign-off timing and power only
+     - +69.8 (flow), +57.3 (sign-off)
+     - 0
+     - +12.6 (FF, sign-off)
+     - 0
+     - 0
+     - 
+     - ``clock-1.rst``
+   * - clock-4
+     - top, trunk on a wide rule
+     - ECO, routed
+     - +42.7 (flow)
+     - 0
+     - +12.3 (FF, flow)
+     - 0
+     - 0
+     - 
+     - ``clock-1.rst``, dropped
+   * - clock-5
+     - top, axi_clk trimmed in the ECO
+     - ECO, routed
+     - +65.6 (flow)
+     - 0
+     - +12.3 (FF, flow)
+     - 0
+     - 0
+     - 
+     - ``clock-1.rst``
+   * - clock-6
+     - top, clock-5 without the wide rule
+     - ECO, routed
+     - +40.5 (flow)
+     - 0
+     - +12.3 (FF, flow)
+     - 0
+     - 0
+     - 
+     - ``clock-1.rst``
+   * - clock-7
+     - top, trunk stages of 190 um
+     - ECO, routed
+     - +48.5 (flow)
+     - 0
+     - +12.6 (FF, flow)
+     - 0
+     - 0
+     - 
+     - ``clock-1.rst``, dropped
+   * - clock-8
+     - top, trunk stages of 114 um
+     - ECO, routed
+     - +67.1 (flow)
+     - 0
+     - +12.3 (FF, flow)
+     - 0
+     - 0
+     - 
+     - ``clock-1.rst``
+   * - clock-9
+     - top, shared outputs buffered
+     - ECO, routed
+     - +67.1 (flow)
+     - 0
+     - +12.3 (FF, flow)
+     - 0
+     - 0
+     - 
+     - ``clock-1.rst``
+   * - clean-signoff-4
+     - tile, rebuilt from a clean checkout
+     - ``make signoff`` on commit e81549f, SIGNOFF PASS
+     - +38.5
+     - 0
+     - +10.9 (FF)
+     - 
+     - 0 (36 of 140 windows)
+     - 8,292.0
+     - ``clock-1.rst``, ``excerpts/tau_tile.signoff-6.txt``
+   * - clean-signoff-4
+     - top, rebuilt from a clean checkout
+     - ``make signoff`` on commit e81549f, SIGNOFF PASS
+     - +68.3
+     - 0
+     - +11.9 (FF)
+     - 
+     - 0 (460 of 2,300 windows)
+     - 10,683.2
+     - ``clock-1.rst``, ``excerpts/batanghari_tau.signoff-6.txt``
+   * - release-2
+     - tile and top, on the build of clean-signoff-4
+     - ``signoff run --release`` at commit 7ae3954, SIGNOFF PASS
+     - +38.5 and +68.3
+     - 0
+     - +10.9 and +11.9 (FF)
+     - 
+     - 
+     - 
+     - ``clock-1.rst``, ``excerpts/*.release-2.txt``
 
 The project's own checks were run on the same state: the scan shift
 simulation passes through all 16 chains of the tile (666 cycles) and of
