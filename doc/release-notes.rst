@@ -5,15 +5,16 @@ batanghari-tau: release notes
 Release 1.1
 ===========
 
-Release 1.1 is the hardened block at commit the commit tagged ``v1.1``, tagged
-``v1.1``. Its layouts, views and figures come from run clean-signoff-4, a
-``make signoff`` in a new checkout with an empty build folder on commit
-e81549f, followed by ``signoff run --release`` on that build at both
-levels (run release-2: SIGNOFF PASS, tile 28 and top 30 checks, the record's 16 figures equal at each). The commits between e81549f and
-the release commit change only documents, comments and the sign-off
-record. CI passed on commit e81549f in 987 s, from an empty build folder
-and an empty home folder. The RTL and the testbench are those of release
-1.0.
+Release 1.1 is the hardened block at commit 9ad4f1f, tagged ``v1.1``.
+Its layouts, views and figures come from run clean-signoff-4, a ``make
+signoff`` in a new checkout with an empty build folder on commit e81549f,
+followed by ``signoff run --release`` on that build at both levels (run
+release-2: SIGNOFF PASS with 28 checks in the tile and 30 in the top,
+nothing open, the record's 16 figures equal at each). The commits between
+e81549f and the release commit change only documents, comments and the
+sign-off record. CI passed on commit e81549f in 987 s and on the release
+commit 9ad4f1f in 906 s (10 steps), from an empty build folder and an
+empty home folder. The RTL and the testbench are those of release 1.0.
 
 Changes
 -------
