@@ -11,6 +11,10 @@ are recorded under ``runs/``. A later review of the plan added B1 to B5,
 each of which was run against the design as it stood at RTL freeze. The
 clock structure of release 1.1 was reviewed the same way, with the
 specification's clocking sections and a first layout of it (C1 to C8).
+Release 1.2's change (the event number and ``EVENT_COUNT``, and the ECO
+that adds them) was reviewed from the interface specification and the
+specification's ECO section before the RTL patch was written (E1 to
+E13). The ``top_eco:NAME`` runs are those of the patched top bench.
 
 .. list-table::
    :header-rows: 1
@@ -287,3 +291,99 @@ specification's clocking sections and a first layout of it (C1 to C8).
      - none
      - None needed.
      - sign-off timing of the first layout, ``make check-scan``
+   * - E1
+     - The counter's gate, enabled by ``tau_last`` alone, passes no edge
+       while ``rst_n`` is asserted, so after a reset that follows seven
+       events the next event carries 7 and ``EVENT_COUNT`` reads 7. In
+       shift the gate follows ``out_last`` and chain 15 loses data.
+     - high
+     - The counter uses the project's clock gate wrapper, which is open
+       while its reset is asserted and takes ``scan_en`` as test enable.
+       The specification's RTL table says so.
+     - ``top_eco:resets`` (count and number after ``rst_n`` in
+       mid-event), ``make check-scan`` on the ECO netlist
+   * - E2
+     - A read that meets ``rst_n`` could return SLVERR with bits 31:16
+       unknown or stale, since ``response_data`` has no reset.
+     - medium
+     - The register file answers SLVERR with all 32 bits 0, as the
+       interface specification requires, so ``read_high`` loads 0.
+     - ``top_eco:reset_axi`` (reads of ``EVENT_COUNT`` over ``rst_n``)
+   * - E3
+     - With both resets, a read not yet performed is abandoned by the
+       ``s_axi_aresetn`` rule and answered SLVERR by the ``rst_n`` rule.
+     - medium
+     - Interface specification (Resets): ``s_axi_aresetn`` abandons a
+       transfer not performed by its first sampling edge, whatever
+       ``rst_n`` does, and no response follows.
+     - ``top_eco:reset_axi`` (both resets together)
+   * - E4
+     - During an apply, a write and a read presented together are
+       served write first by one rule and read first by another.
+     - medium
+     - Interface specification (Transfers): the write is held and the
+       read presented with it is served first.
+     - ``top_eco:apply``
+   * - E5
+     - The fill takes every free site, and fill removed and placed
+       again would show in the frozen placement.
+     - medium
+     - The fill comes out before the new cells are placed. The sign-off
+       command's frozen placement does not count fill; the removed cells
+       and new clock sinks are listed as exceptions.
+     - ECO sign-off, frozen (703 removed cells and 65 clock sinks
+       excepted)
+   * - E6
+     - New scan hops between leaves, repaired only in ``func``, would
+       miss hold in ``shift``.
+     - low
+     - Repair after the change uses the flow's constraints, which leave
+       ``scan_en`` free.
+     - ECO sign-off, hold in ``shift`` at FF
+   * - E7
+     - The specification still said that empty taus stay all zeros at
+       the top.
+     - low
+     - Specification (Tau word) corrected to bits 51:0.
+     - ``top_eco:workload`` (every word of every event compared)
+   * - E8
+     - Bits 55:52 while ``tau_valid`` is low were said to show the next
+       number, which does not hold during a reset.
+     - low
+     - The statement was dropped; ``tau_data`` has no meaning while
+       ``tau_valid`` is low.
+     - none needed
+   * - E9
+     - "The number of the next event to be sent" can be read as the
+       event after the one at the port.
+     - low
+     - Interface specification: the low four bits equal bits 55:52 of
+       the next word with ``tau_last`` from the sampling cycle on.
+     - ``top_eco:axi`` (reads around ``tau_last``)
+   * - E10
+     - A bench of a few thousand events never sets the count's upper
+       bits or reaches the wrap.
+     - low
+     - The wrap is proved on the counter, with a saturating copy that
+       must fail; the bench's reads cover the bits that it reaches.
+     - ``make eco-wrap-proof``
+   * - E11
+     - "When ``s_axi_aresetn`` falls" is not a clock edge.
+     - low
+     - Interface specification: the first ``axi_clk`` edge that samples
+       it low, that edge included.
+     - ``top_eco:reset_axi``
+   * - E12
+     - A changed port driven by a tie cell would have no port buffer to
+       keep.
+     - low
+     - All twenty changed ports have a port buffer in release 1.1; the
+       ECO script stops on a port without one.
+     - ECO sign-off, electrical
+   * - E13
+     - A read in the first cycle after ``rst_n`` might be served while
+       the counter is still in reset.
+     - low
+     - None needed: the merge's copy of ``rst_n`` is registered in the
+       same cycle as the register file's, as the specification now says.
+     - ``top_eco:reset_axi`` (a read in the first cycle after each reset)

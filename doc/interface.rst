@@ -126,6 +126,14 @@ Each event gives exactly 12 words in 12 consecutive cycles, with
 ``tau_valid`` high and ``tau_last`` on the 12th. Events leave in the
 order in which they arrived. The output has no back-pressure.
 
+Bits 55:52 of every word carry the low four bits of the event number, in
+all 12 words of the event, empty words included. Events are numbered from
+0 for the first event sent after ``rst_n`` ends, and the number wraps from
+15 to 0. An empty word is zero in bits 51:0, and bits 63:56 are zero. The
+global trigger can compare the number with that of the other blocks to
+check that the events stay aligned. While ``tau_valid`` is low,
+``tau_data`` has no meaning. Release 1.1 has no event number, and bits 55:52 are zero there.
+
 Tile ports
 ==========
 
@@ -322,6 +330,12 @@ ignore writes. ``APPLY`` starts an apply only when byte 0 is written
      - RW
      - 20
      - bits 7:0, border window in φ steps, used by the feeders
+   * - 0x010
+     - ``EVENT_COUNT``
+     - RO
+     - 0
+     - bits 31:0, events whose last word has left since ``rst_n`` ended,
+       wrapping to 0 after 2\ :sup:`32` - 1 (release 1.2)
    * - 0x100 + 4·i
      - tile register ``i``
      - RW
@@ -347,6 +361,15 @@ response is OKAY except the case given under resets.
 Until the first apply after a core reset, the feeders and tiles use the
 reset values.
 
+``EVENT_COUNT`` is taken at the first rising ``clk`` edge after the
+rising ``axi_clk`` edge at which the read address is accepted (``ARVALID``
+and ``ARREADY`` both high). The value counts every event whose last word
+(``tau_last`` high) was at the port in a ``clk`` cycle that ended at or
+before that ``axi_clk`` edge. An event whose last word is at the port in
+the ``clk`` cycle that begins at that edge, or later, is not counted. The
+low four bits of the value therefore equal bits 55:52 of the next word
+with ``tau_last`` at the port, from that cycle on.
+
 Transfers
 ---------
 
@@ -354,7 +377,8 @@ The slave handles one transfer at a time. A write needs both the
 address and the data; the slave takes them together and raises
 ``AWREADY`` and ``WREADY`` in the same cycle. A write and a read that
 are both presented in the same cycle are served write first, so the read
-returns the new value. A write that reaches the register file during an
+returns the new value. During an apply the write is held, as below, and
+the read presented with it is served first. A write that reaches the register file during an
 apply is held (``AWREADY`` and ``WREADY`` stay low) until the apply ends;
 reads are served during an apply. A write of ``APPLY`` during an apply is
 held the same way and starts a second apply when the first ends.
@@ -365,7 +389,8 @@ Resets
 ``rst_n`` resets the core domain: the register file returns to its reset
 values, every tile copy and feeder copy returns to the defaults, the
 ingress units, count tables, scheduler, tiles and merge are emptied, and
-the status counters are cleared. SRAM contents are not cleared; no
+the status counters and ``EVENT_COUNT`` are cleared, so the next event
+sent is number 0. SRAM contents are not cleared; no
 stale word reaches a tile, since reads follow the count tables. While
 ``rst_n`` is low, region words are dropped and ``tau_valid`` is low.
 ``AWREADY`` and ``ARREADY`` are low from the second ``axi_clk`` cycle
@@ -386,9 +411,11 @@ number. A stream that was in mid-event when the reset came must not send
 the rest of that event afterwards.
 
 ``s_axi_aresetn`` alone clears the AXI handshake state (``BVALID`` and
-``RVALID`` low) and keeps every register. A transfer that the register
-file has not yet performed when ``s_axi_aresetn`` falls is abandoned; a
-write that it has already performed stays written.
+``RVALID`` low) and keeps every register, ``EVENT_COUNT`` and the event
+numbering included. A transfer that the register file has not performed
+by the first ``axi_clk`` edge that samples ``s_axi_aresetn`` low, that
+edge included, is abandoned and gets no response, whatever ``rst_n``
+does. A write that the register file has performed stays written.
 
 Both resets together act as each alone.
 

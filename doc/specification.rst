@@ -111,14 +111,20 @@ Tau word
      - ``iso``
      - isolation sum, 0.25 GeV a step, saturated
    * - 
-     - 63:52
+     - 55:52
+     - ``number``
+     - low four bits of the event number (release 1.2; zero in 1.1)
+   * - 
+     - 63:56
      - 
      - zero
 
-An empty tau is all zeros. A tau whose calibrated pT is 0 is never sent.
+An empty tau is all zeros at the tile and zero in bits 51:0 at the top.
+A tau whose calibrated pT is 0 is never sent. The event number is given
+in the interface specification (Tau output).
 
 The top converts φ as ``phi_global = (phi + 180*r + 90) mod 1440`` for
-tile ``r``, with ``phi`` sign-extended; empty taus stay all zeros.
+tile ``r``, with ``phi`` sign-extended; empty taus stay zero in bits 51:0.
 
 Arithmetic
 ----------
@@ -754,3 +760,155 @@ of the design review: commit 079c6de clears each ingress's framing at a
 core reset (B2), and commit abd14b9 makes the register file refuse a
 transfer from the first edge that samples ``rst_n`` low (B5). The tile's
 RTL has not changed since the freeze.
+
+Release 1.2 engineering change
+==============================
+
+Release 1.2 adds the event number in the top's tau word and the
+``EVENT_COUNT`` register (interface specification, Tau output and
+AXI4-Lite register map) to the signed-off layout of release 1.1, as an
+engineering change order (ECO). The RTL, constraints and flow scripts of
+release 1.1 stay as they are, so make still rebuilds its database. The RTL
+and bench changes are patches in ``eco/`` that make applies to copies,
+and the ECO is a script on release 1.1's final top database. The tile
+does not change.
+
+RTL change
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Change
+     - New or changed registers
+   * - ``tau_event_counter`` (new, in ``tau_merge``)
+     - counts the words with ``tau_last``, 32 bits, wrapping; its own
+       clock gate (the project's wrapper, enabled by ``tau_last``, open
+       while the reset is asserted, with ``scan_en`` as test enable);
+       reset by the merge's copy of ``rst_n``
+     - ``count[31:0]``
+   * - ``tau_merge``
+     - ``tau_data[55:52]`` is ``count[3:0]``; the count goes to the
+       register block
+     -
+   * - ``tau_register_file``
+     - the response is 32 bits wide, all 0 for SLVERR; ``EVENT_COUNT`` is
+       decoded at 0x010
+     - ``response_data[31:16]`` new, ``response_data[15:0]`` changed
+   * - ``tau_axi_slave``
+     - ``s_axi_rdata[31:16]`` comes from ``read_high`` when the read is
+       not of ``ID``; ``read_high`` is on the read data clock gate and is
+       reset by ``s_axi_aresetn`` like ``s_axi_rdata[15:0]``
+     - ``read_high[15:0]`` new
+   * - ``tau_regs``, ``batanghari_tau``
+     - wiring
+     -
+
+The count drives the tau ports directly, so the counter is placed beside
+the root node's output registers. The merge's copy of ``rst_n`` is
+registered from the same edge register, in the same cycle, as the
+register file's, so the register file serves no read while the counter
+is still in reset. Its path to the register file's read
+multiplexer in the west column, about 560 um, is a single-cycle path
+from flip-flop to flip-flop. The counter's clock gate takes ``tau_last``
+from the root's register next to it.
+
+Cone and placement
+------------------
+
+The patched RTL is synthesized with the script and settings of release
+1.1. The changed endpoints are the registers above, the counter's clock
+gate and the output ports ``tau_data[55:52]`` and ``s_axi_rdata[31:16]``.
+The fan-in cone of each, up to register outputs, input ports and
+constants, is copied from the synthesized netlist into the routed
+database under new instance names. The new registers keep their
+synthesized names and become scan flip-flops, as in the flow. A register
+of release 1.1 feeds a cone from the net on its own output. A changed
+output port keeps its port buffer, and the cone drives the buffer's input.
+Cells of release 1.1 that no longer drive anything are then removed,
+with the hold buffers on their nets.
+
+The fill and decap cells come out first, since they take every free
+site. The cells synthesized from ``tau_event_counter`` start at the root
+node's ``out_last`` register. Every other new cell is put at the mean
+position of the placed pins that it connects to, in rounds, so that the
+read multiplexer starts in the west column. All are then legalized into
+free sites with every cell of release 1.1 locked, so that none of them
+moves, and the fill is placed again. Repair after the change runs with
+the flow's constraints, which leave ``scan_en`` free, so the new scan
+hops are repaired for hold too. It may buffer and size only new cells
+and nets and the nets that the cones read. All twenty changed ports
+have a port buffer in release 1.1, and the ECO script stops on a port
+that has none.
+
+Clocks, reset and scan
+----------------------
+
+The counter's clock gate is tapped on the ``clk`` tree net within 80 um
+of it whose arrival, plus the gate's own delay, lies nearest the mean
+arrival at the tau port registers, taking the larger of the two offsets
+at SS and FF on the flow's extraction. The gate's delay is taken from the
+merge's own gates. The counter so meets the port skew bar as a port
+register. ``response_data[31:16]`` joins the clock net of
+``response_data[15]``, and ``read_high`` that of ``s_axi_rdata[15]``, both
+behind the existing clock gates. The counter is reset with the merge, the
+other new registers as their neighbours (``response_data`` has no reset).
+
+The new flip-flops join a scan chain right behind a register of
+release 1.1 and in bit order (lowest bit first). ``response_data`` and
+``read_high`` follow their clock neighbours and share their clock nets,
+so their hops need no hold buffer. The counter follows the last register
+of ``out_last``'s leaf in chain 15, where the chain already changes leaf,
+so that only one new hop joins two leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Inserted behind
+     - New flip-flops
+   * - 10
+     - ``u_regs.u_register_file.response_data[13]``
+     - ``response_data[16]`` to ``[31]``, 16
+   * - 12
+     - ``u_regs.u_axi_slave.s_axi_rdata[15]``
+     - ``read_high[0]`` to ``[15]``, 16
+   * - 15
+     - ``u_merge.u_root.written[2]``
+     - ``count[0]`` to ``[31]``, 32
+
+The lengths of the three chains grow by those numbers (integration
+notes, Scan). Every other chain is unchanged.
+
+Routing and sign-off
+--------------------
+
+The touched nets are routed again by an incremental global route and a
+detailed route, and the fill is restored. Setup, hold, slew and antenna
+faults that the change brings are repaired on the extracted wires. The
+ECO has its own sign-off configuration with the top's limits. Its
+``[frozen]`` table starts from release 1.1's final top database and keeps
+the ports, pin shapes and order, the outline, the placement and the
+clock tree. The removed cells, the fill placed again, and the clock
+tree's new sinks and gate are listed there as exceptions with their
+reasons. The final netlist is
+compared with the synthesized patched RTL, and with the patched RTL
+itself.
+
+.. list-table:: Targets of release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Target
+   * - cells of release 1.1 moved
+     - 0
+   * - cells added
+     - at most twice the synthesized cone
+   * - setup at SS, hold at FF (sign-off)
+     - at least +30 ps, not negative
+   * - ``clk`` insertion at the port registers, SS, late edge
+     - at most 800 ps, port registers within the sign-off bar of their
+       mean
+   * - tile views and GDS
+     - SHA-256 equal to release 1.1's
