@@ -117,6 +117,7 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.v.stamp
 
 # the project's own checks
 -include tests/checks.mk
+-include eco/eco.mk
 
 # test vectors from the reference model
 .PHONY: cases
@@ -254,7 +255,7 @@ TILE_SPEF ?= $(TILE_FINAL).spef
 TOP_SPEF ?= $(TOP_FINAL).spef
 HANDOFF := $(BUILD)/handoff
 
-.PHONY: gds lef liberty netlist spef sdc handoff
+.PHONY: gds lef liberty netlist spef sdc handoff handoff-1.1
 gds: $(TILE_GDS) $(TOP_GDS)
 lef: $(TILE_DIR)/$(TILE).lef $(TOP_DIR)/$(TOP).lef
 liberty: $(TILE_VIEWS) $(TOP_VIEWS)
@@ -262,12 +263,14 @@ netlist: $(TILE_FINAL).v $(TOP_FINAL).v
 spef: $(TILE_SPEF) $(TOP_SPEF)
 sdc: $(foreach level,$(LEVELS),$(foreach mode,func shift,constraints/$(level).$(mode).sdc))
 
-handoff: gds lef liberty netlist spef sdc
+# the views of each level in one folder, with their sizes and SHA-256:
+# $(call collect_views,top gds,top views,top spef,top netlist)
+define collect_views
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(TOP_GDS) $(TOP_VIEWS) $(HANDOFF)
-	cp $(TOP_SPEF) $(HANDOFF)/$(TOP).spef
-	cp $(TOP_FINAL).v $(HANDOFF)/$(TOP).v
+	cp $(1) $(2) $(HANDOFF)
+	cp $(3) $(HANDOFF)/$(TOP).spef
+	cp $(4) $(HANDOFF)/$(TOP).v
 	cp $(foreach mode,func shift,constraints/$(TOP).$(mode).sdc) $(HANDOFF)
 	cp $(TILE_GDS) $(TILE_VIEWS) $(HANDOFF)
 	cp $(TILE_FINAL).v $(HANDOFF)/$(TILE).v
@@ -276,17 +279,39 @@ handoff: gds lef liberty netlist spef sdc
 	cd $(HANDOFF) && for file in $$(ls | grep -v '^MANIFEST$$'); do \
 	  printf '%s %s %s\n' "$$file" "$$(stat -c %s $$file)" "$$(sha256sum $$file | cut -c1-64)"; \
 	done > MANIFEST
+endef
 
-# full sign-off from a clean checkout; SIGNOFF_FLAGS=--release applies the
-# release bars, and --record writes runs/signoff.csv
+# release 1.2: the tile of release 1.1 and the top after the ECO
+handoff: $(TILE_GDS) $(TILE_VIEWS) $(TILE_FINAL).v $(TILE_SPEF) $(ECO_GDS) $(ECO_VIEWS) $(ECO_FINAL).v sdc
+	$(call collect_views,$(ECO_GDS),$(ECO_VIEWS),$(ECO_FINAL).spef,$(ECO_FINAL).v)
+
+handoff-1.1: gds lef liberty netlist spef sdc
+	$(call collect_views,$(TOP_GDS),$(TOP_VIEWS),$(TOP_SPEF),$(TOP_FINAL).v)
+
+# full sign-off from a clean checkout: release 1.1's levels are built, the
+# ECO is applied to its top, and the tile and release 1.2's top are signed
+# off. SIGNOFF_FLAGS=--release applies the release bars, and --record
+# writes runs/signoff.csv
 SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= layout-check check-reset-x check-reset-random check-scan check-flat-timing check-claim-loop check-views
 
-.PHONY: signoff
+.PHONY: signoff signoff-1.1
 # every level and check runs, whatever failed before it
 signoff:
 	$(MAKE) synth
 	$(MAKE) handoff
+	$(MAKE) layout-images doc/images/$(TOP)_eco.png
+	$(MAKE) eco-frozen
+	@status=0; \
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/$(TILE).toml || status=1; \
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/$(TOP)_eco.toml || status=1; \
+	$(MAKE) -k eco-checks || status=1; \
+	exit $$status
+
+# release 1.1's top, as it was signed off
+signoff-1.1:
+	$(MAKE) synth
+	$(MAKE) handoff-1.1
 	$(MAKE) layout-images
 	@status=0; \
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/$(TILE).toml || status=1; \

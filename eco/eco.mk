@@ -1,0 +1,154 @@
+# Release 1.2: the event number and EVENT_COUNT, as an ECO on release 1.1's
+# final top database. rtl/, tb/ and model/ stay as release 1.1 has them, and
+# the patches here are applied to copies under $(ECO_DIR)/src.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := $(shell find rtl model tb -type f 2>/dev/null | sort)
+
+$(ECO_DIR)/sources.stamp: FORCE
+	$(call stamp,$@,$(ECO_PATCHES),$(ECO_COPIED) $(ECO_PATCHES))
+
+$(ECO_DIR)/sources.done: $(ECO_DIR)/sources.stamp
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -r --parents $(ECO_COPIED) $(ECO_SRC).new
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC).new < $$patch || exit 1; done
+	find $(ECO_SRC).new -name '*.orig' -delete
+	rm -rf $(ECO_SRC)
+	mv $(ECO_SRC).new $(ECO_SRC)
+	touch $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_DIR)/sources.done
+
+# synthesis of the patched RTL, with the settings of release 1.1
+ECO_DESIGN := eco/design.json
+ECO_SOURCES = $(call design_files,$(ECO_DESIGN))
+ECO_SYNTH := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
+
+$(ECO_NETLIST).stamp: FORCE | $(ECO_DIR)/sources.done
+	$(call stamp,$@,$(SYNTH_SETTINGS),$(ECO_DESIGN) $(ECO_SOURCES) constraints/$(TOP).func.sdc tools/synth.tcl)
+
+$(ECO_NETLIST): $(ECO_NETLIST).stamp $(ECO_DIR)/sources.done
+	$(call snapshot,$(ECO_SYNTH)/src,$(ECO_SOURCES),$(ECO_DESIGN))
+	rm -rf $(ECO_SYNTH)/stages
+	$(call synthesize,$(TOP),$(ECO_SYNTH),constraints/$(TOP).func.sdc,$(addprefix $(ECO_SYNTH)/src/,$(ECO_SOURCES)),,$(TILE))
+	@awk '$$1 !~ /\./' $(ECO_SYNTH)/summary.txt
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+# the changed registers, clock gate and ports, and their fan-in cones
+ECO_REGISTERS := 'u_merge\.u_event_counter\..*' 'u_regs\.u_register_file\.response_data.*' \
+	'u_regs\.u_axi_slave\.read_high.*'
+ECO_PORTS := 'tau_data\[5[2-5]\]' 's_axi_rdata\[(1[6-9]|2[0-9]|3[01])\]'
+ECO_START := $(TOP_DIR)/5_eco
+ECO_LAYOUT := $(ECO_DIR)/layout
+ECO_CONES := $(ECO_DIR)/cones.tcl
+
+$(ECO_CONES): eco/cones.py $(ECO_NETLIST) $(ECO_START).v $(CELL_LEF) $(SRAM_LEF) $(TILE_DIR)/$(TILE).lef
+	python3 eco/cones.py --netlist $(ECO_NETLIST) --layout $(ECO_START).v \
+		--lef $(CELL_LEF) $(SRAM_LEF) $(TILE_DIR)/$(TILE).lef \
+		--registers $(ECO_REGISTERS) --ports $(ECO_PORTS) --out $@
+
+# the change on release 1.1's final database
+ECO_ENV = $(TOP_ENV) RESULTS_DIR=$(ECO_LAYOUT) FLOW_DIR=$(CURDIR)/flow START_DB=$(ECO_START).odb \
+	START_SPEF=$(ECO_START).spef START_CHAINS=$(TOP_DIR)/scan_chains.txt CONES=$(ECO_CONES) \
+	ECO_SETTINGS=eco/settings.tcl
+
+$(ECO_LAYOUT)/6_change.odb: eco/change.tcl eco/edit.tcl eco/settings.tcl $(ECO_CONES) $(ECO_START).odb \
+    $(ECO_START).spef $(TOP_DIR)/scan_chains.txt flow/batanghari_tau/report.tcl $(TOP_SETUP) $(TOP_SDC) \
+    $(TILE_VIEWS) FORCE
+	$(call run_stage,eco/change.tcl,$(ECO_ENV))
+
+.PHONY: eco-change
+eco-change: $(ECO_LAYOUT)/6_change.odb
+
+# top cases of the patched model, beside release 1.1's
+.PHONY: eco-cases
+eco-cases: $(ECO_DIR)/sources.done
+	python3 $(ECO_SRC)/model/gen_cases.py --level top --root $(CURDIR)
+
+# The 32-bit wrap of EVENT_COUNT, which no run reaches, is proven on the
+# counter alone. The control is a counter that saturates, and its proof
+# has to end in a counterexample.
+ECO_WRAP_PROOF ?= $(ECO_DIR)/wrap-proof
+
+.PHONY: eco-wrap-proof
+eco-wrap-proof: $(ECO_DIR)/sources.done
+	rm -rf $(ECO_WRAP_PROOF)
+	mkdir -p $(ECO_WRAP_PROOF)
+	cp eco/proofs/* flow/mutants/clock_gate_model.sv $(ECO_SRC)/rtl/common/tau_clock_gate.sv \
+		$(ECO_SRC)/rtl/top/tau_event_counter.sv $(ECO_WRAP_PROOF)
+	cd $(ECO_WRAP_PROOF) && sby -f event_counter_wrap.sby counter > counter.log
+	cd $(ECO_WRAP_PROOF) && { sby -f event_counter_wrap.sby saturating > saturating.log; test $$? -eq 2; }
+	@grep -h 'DONE\|failed assertion' $(ECO_WRAP_PROOF)/counter.log $(ECO_WRAP_PROOF)/saturating.log
+
+# repair on the extracted wires of the change
+$(ECO_LAYOUT)/7_repair.odb: eco/repair.tcl eco/edit.tcl eco/settings.tcl $(ECO_LAYOUT)/6_change.odb \
+    flow/batanghari_tau/report.tcl $(TOP_SETUP) $(TOP_SDC) $(TILE_VIEWS) FORCE
+	$(call run_stage,eco/repair.tcl,$(ECO_ENV) START_CELLS=$(ECO_LAYOUT)/change.kept.txt)
+
+.PHONY: eco-repair
+eco-repair: $(ECO_LAYOUT)/7_repair.odb
+
+# the frozen table's exceptions, from the change's own lists
+.PHONY: eco-frozen
+eco-frozen: $(ECO_LAYOUT)/7_repair.odb
+	python3 eco/frozen.py --removed $(ECO_LAYOUT)/change.removed.txt --added $(ECO_LAYOUT)/change.added.txt \
+		--out signoff/batanghari_tau_eco.frozen.toml
+	@git diff --quiet signoff/batanghari_tau_eco.frozen.toml \
+		|| { echo "eco: the frozen exceptions changed, commit signoff/batanghari_tau_eco.frozen.toml"; exit 1; }
+
+# views of release 1.2's top, each Liberty corner in a session of its own
+ECO_FINAL := $(ECO_LAYOUT)/7_repair
+ECO_GDS := $(ECO_LAYOUT)/$(TOP).gds
+ECO_VIEWS := $(ECO_LAYOUT)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(ECO_LAYOUT)/$(TOP)_$(corner).lib)
+
+$(ECO_LAYOUT)/$(TOP).lef: eco/abstract.tcl $(TOP_SETUP) $(ECO_FINAL).odb $(TILE_VIEWS) FORCE
+	$(call run_stage,eco/abstract.tcl,$(ECO_ENV))
+
+$(ECO_LAYOUT)/$(TOP)_%.lib: eco/views.tcl $(TOP_SETUP) $(ECO_FINAL).odb $(TOP_SDC) $(TILE_VIEWS) FORCE
+	$(call run_stage,eco/views.tcl,$(ECO_ENV) CORNERS=$*)
+
+$(ECO_GDS): flow/stream_gds.py $(ECO_FINAL).odb $(GDS_LYT) $(GDS_LEFS) $(TOP_GDS_LEFS) $(CELL_GDS) $(TILE_GDS) FORCE
+	$(call run_stream,$(TOP),$(ECO_FINAL).def,$(TOP_GDS_LEFS),$(TOP_GDS_ALLOW_EMPTY),$(TILE_GDS))
+
+$(ECO_FINAL).v.stamp: FORCE | $(ECO_FINAL).odb
+	$(call stamp,$@,$(NETLIST_PHYSICAL_ONLY),$(ECO_FINAL).odb)
+
+$(ECO_FINAL).v: $(ECO_FINAL).v.stamp
+	$(call write_netlist,$(ECO_FINAL).odb)
+
+$(ECO_FINAL).def $(ECO_FINAL).spef: $(ECO_FINAL).odb ;
+
+doc/images/$(TOP)_eco.png: flow/image.tcl $(ECO_FINAL).odb FORCE
+	@mkdir -p $(@D)
+	@stamp="$$(cat $(filter-out FORCE,$^) | sha256sum | cut -c1-64)"; \
+	if [ -f $@ ] && [ "$$stamp" = "$$(cat $(ECO_LAYOUT)/image.sha256 2>/dev/null)" ]; then \
+	  echo "layout: $@ is current"; \
+	else \
+	  echo "layout: $@"; \
+	  QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL).def LEFS="$(LEF_FILES)" IMAGE=$@ \
+	    $(OPENROAD) -no_splash -exit flow/image.tcl > $(ECO_LAYOUT)/image.log 2>&1 \
+	    || { tail -25 $(ECO_LAYOUT)/image.log; exit 1; }; \
+	  echo "$$stamp" > $(ECO_LAYOUT)/image.sha256; \
+	fi
+
+.PHONY: eco-views eco-gds eco-layout
+eco-views: $(ECO_VIEWS)
+eco-gds: $(ECO_GDS)
+eco-layout: $(ECO_FINAL).odb $(ECO_VIEWS) $(ECO_GDS) $(ECO_FINAL).v doc/images/$(TOP)_eco.png
+
+# the project's own checks on release 1.2's top, with the tile of release 1.1
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_CHECK_SETTINGS = CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_TOP_DEF=$(ECO_FINAL).def \
+	CHECK_TOP_FILES='$(ECO_SOURCES)' SCAN_TOP_NETLIST=$(ECO_FINAL).v \
+	FLAT_TOP_NETLIST=$(ECO_FINAL).v FLAT_TOP_SPEF=$(ECO_FINAL).spef \
+	TOP_FINAL=$(ECO_FINAL) VIEW_MODEL_DIR.$(TOP)=$(ECO_LAYOUT)
+
+.PHONY: eco-checks
+eco-checks: $(ECO_DIR)/sources.done
+	$(MAKE) -k $(OWN_CHECKS) $(ECO_CHECK_SETTINGS)
