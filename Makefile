@@ -205,18 +205,20 @@ placed-tile: $(TILE_DIR)/2_place.def
 validate:
 	signoff validate signoff/$(TILE).toml
 	signoff validate signoff/$(TOP).toml
+	signoff validate signoff/$(TOP)_eco.toml
 
 # floorplan and scan targets of the placed tile
 .PHONY: layout-check-tile
 layout-check-tile: $(TILE_DIR)/2_place.odb
 	$(PYTHON) flow/check_floorplan.py --level $(TILE) --results $(TILE_DIR) --stage 2_place
 
-# continuous integration: four lanes side by side, each in its own log, and
+# continuous integration: five lanes side by side, each in its own log, and
 # every step runs whatever failed before it
 CI_TOP_STEPS ?= bench-top
 CI_BENCH_STEPS ?= bench-tile
 CI_COVERAGE_STEPS ?= coverage-top coverage-tile
 CI_LAYOUT_STEPS ?= validate tile-place placed-tile layout-check-tile equiv-tile early
+CI_ECO_STEPS ?= eco-sources eco-wrap-proof eco-bench eco-coverage eco-early
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-lane
@@ -226,9 +228,10 @@ ci:
 	@$(MAKE) --no-print-directory ci-lane STEPS='$(CI_TOP_STEPS)' > $(CI_DIR)/top.log 2>&1 & \
 	$(MAKE) --no-print-directory ci-lane STEPS='$(CI_BENCH_STEPS)' > $(CI_DIR)/bench.log 2>&1 & \
 	$(MAKE) --no-print-directory ci-lane STEPS='$(CI_COVERAGE_STEPS)' > $(CI_DIR)/coverage.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-lane STEPS='$(CI_ECO_STEPS)' > $(CI_DIR)/eco.log 2>&1 & \
 	$(MAKE) --no-print-directory ci-lane STEPS='$(CI_LAYOUT_STEPS)' > $(CI_DIR)/layout.log 2>&1; \
 	wait
-	@cat $(CI_DIR)/top.log $(CI_DIR)/bench.log $(CI_DIR)/coverage.log $(CI_DIR)/layout.log
+	@cat $(CI_DIR)/top.log $(CI_DIR)/bench.log $(CI_DIR)/coverage.log $(CI_DIR)/eco.log $(CI_DIR)/layout.log
 	@passed=$$(grep -c '^ci step passed' $(CI_DIR)/*.log | awk -F: '{n += $$2} END {print n}'); \
 	failed=$$(grep -c '^ci step failed' $(CI_DIR)/*.log | awk -F: '{n += $$2} END {print n}'); \
 	grep -h '^ci step failed' $(CI_DIR)/*.log || true; \

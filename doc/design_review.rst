@@ -295,7 +295,7 @@ E13). The ``top_eco:NAME`` runs are those of the patched top bench.
      - The counter's gate, enabled by ``tau_last`` alone, passes no edge
        while ``rst_n`` is asserted, so after a reset that follows seven
        events the next event carries 7 and ``EVENT_COUNT`` reads 7. In
-       shift the gate follows ``out_last`` and chain 15 loses data.
+       shift the gate follows ``out_last`` and the counter's chain loses data.
      - high
      - The counter uses the project's clock gate wrapper, which is open
        while its reset is asserted and takes ``scan_en`` as test enable.

@@ -859,8 +859,9 @@ The new flip-flops join a scan chain right behind a register of
 release 1.1 and in bit order (lowest bit first). ``response_data`` and
 ``read_high`` follow their clock neighbours and share their clock nets,
 so their hops need no hold buffer. The counter follows the last register
-of ``out_last``'s leaf in chain 15, where the chain already changes leaf,
-so that only one new hop joins two leaves:
+of ``out_last``'s leaf in its chain, where the chain already changes leaf,
+so that only one new hop joins two leaves. The chains are counted as in
+the integration notes (Scan):
 
 .. list-table::
    :header-rows: 1
@@ -868,18 +869,22 @@ so that only one new hop joins two leaves:
    * - Chain
      - Inserted behind
      - New flip-flops
-   * - 10
+     - Flip-flops, 1.1 to 1.2
+   * - 11
      - ``u_regs.u_register_file.response_data[13]``
      - ``response_data[16]`` to ``[31]``, 16
+     - 5,345 to 5,361
    * - 12
      - ``u_regs.u_axi_slave.s_axi_rdata[15]``
      - ``read_high[0]`` to ``[15]``, 16
-   * - 15
+     - 5,341 to 5,357
+   * - 14
      - ``u_merge.u_root.written[2]``
      - ``count[0]`` to ``[31]``, 32
+     - 5,343 to 5,375
 
-The lengths of the three chains grow by those numbers (integration
-notes, Scan). Every other chain is unchanged.
+Chain ``k`` is the one from ``scan_in[k]`` to ``scan_out[k]``. Every
+other chain is unchanged, and chain 14 is now the longest.
 
 Routing and sign-off
 --------------------

@@ -32,7 +32,7 @@ global_route -start_incremental
 # cones of the changed registers and ports, from the patched netlist
 source $::env(CONES)
 set created [create_cones $eco_cells $eco_registers]
-set touched [connect_endpoints $eco_changed]
+connect_endpoints $eco_changed
 
 # clocks, scan enables and the chain places of the new registers
 source $::env(ECO_SETTINGS)

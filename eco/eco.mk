@@ -152,3 +152,16 @@ ECO_CHECK_SETTINGS = CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_TOP_DEF=$(ECO_FINAL).def
 .PHONY: eco-checks
 eco-checks: $(ECO_DIR)/sources.done
 	$(MAKE) -k $(OWN_CHECKS) $(ECO_CHECK_SETTINGS)
+
+# the ECO configuration's bench, mutants, coverage and early checks, for CI
+ECO_BENCH_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: eco-bench eco-coverage eco-early
+eco-bench: $(ECO_DIR)/sources.done
+	signoff run -j $(THREADS) signoff/$(TOP)_eco.toml --only $(ECO_BENCH_CHECKS) --out $(ECO_DIR)/bench
+
+eco-coverage: $(ECO_DIR)/sources.done
+	signoff run -j $(THREADS) signoff/$(TOP)_eco.toml --only lock,design,coverage --out $(ECO_DIR)/coverage
+
+eco-early: $(ECO_NETLIST)
+	signoff run -j $(THREADS) signoff/$(TOP)_eco.toml --early $(ECO_NETLIST) --out $(ECO_DIR)/early

@@ -25,6 +25,14 @@ proc has_loads {net} {
   return 0
 }
 
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr count }
+  }
+  return $count
+}
+
 # combinational cells whose outputs reach no pin or port
 proc dead_cells {} {
   set dead {}
@@ -153,6 +161,7 @@ proc connect_endpoints {changed} {
     if {$kind eq "register"} {
       set iterm [[$block findInst $name] findITerm $pin]
     } else {
+      # back through the port's own buffers, up to a net that feeds more
       set iterm ""
       set walk [[$block findBTerm $name] getNet]
       while {1} {
@@ -160,6 +169,7 @@ proc connect_endpoints {changed} {
         if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { break }
         set iterm [[$driver getInst] findITerm A]
         set walk [$iterm getNet]
+        if {[load_count $walk] > 1} { break }
       }
       if {$iterm eq ""} { error "eco: port $name has no buffer" }
     }
