@@ -845,20 +845,25 @@ that has none.
 Clocks, reset and scan
 ----------------------
 
-The counter's clock gate is tapped on the ``clk`` tree net within 80 um
-of it whose arrival, plus the gate's own delay, lies nearest the mean
-arrival at the tau port registers, taking the larger of the two offsets
-at SS and FF on the flow's extraction. The gate's delay is taken from the
-merge's own gates. The counter so meets the port skew bar as a port
-register. ``response_data[31:16]`` joins the clock net of
-``response_data[15]``, and ``read_high`` that of ``s_axi_rdata[15]``, both
-behind the existing clock gates. The counter is reset with the merge, the
+The counter's clock gate is an ``ICGx5`` (SLVT), since it drives its 32
+flip-flops with no tree below it. It is first tapped on the ``clk`` tree
+net within 80 um of it whose arrival, plus the delay of the merge's own
+gates, lies nearest the mean arrival at the tau port registers. Once the
+change is routed and extracted, the branch below the gate is measured and
+the gate is tapped again on the tree net within 60 um that brings the
+counter nearest the mean of all ``clk`` registers, taking the larger of
+the offsets at SS and FF. The counter so meets the port skew bar as a
+port register. ``response_data[31:16]`` and ``read_high`` each get a leaf
+buffer of their own, a copy of the leaf buffer of their chain neighbour
+(below) on the same parent net, behind the existing clock gates. On the
+neighbour's own leaf the 16 extra flip-flops raised the clock slew to
+67 ps at TT, against the limit of 60 ps. The counter is reset with the merge, the
 other new registers as their neighbours (``response_data`` has no reset).
 
 The new flip-flops join a scan chain right behind a register of
 release 1.1 and in bit order (lowest bit first). ``response_data`` and
-``read_high`` follow their clock neighbours and share their clock nets,
-so their hops need no hold buffer. The counter follows the last register
+``read_high`` follow a neighbour on the same gated clock, whose leaf is a
+sibling of theirs. The counter follows the last register
 of ``out_last``'s leaf in its chain, where the chain already changes leaf,
 so that only one new hop joins two leaves. The chains are counted as in
 the integration notes (Scan):

@@ -360,17 +360,41 @@ proc anchor_cells {created anchors} {
   }
 }
 
-# clock pins: behind a chain neighbour on its net, otherwise as the cone says
+# A group of new flops behind a chain neighbour gets a leaf buffer of its
+# own, a copy of the neighbour's on the same parent net: 16 more flops on
+# the neighbour's leaf took its clock slew to 67 ps at TT.
+proc group_leaf {neighbour_name} {
+  set block [ord::get_db_block]
+  if {[info exists ::group_leaf($neighbour_name)]} { return $::group_leaf($neighbour_name) }
+  set neighbour [$block findInst $neighbour_name]
+  set leaf [[net_driver [[$neighbour findITerm CLK] getNet]] getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]]} { error "eco: $neighbour_name has no leaf buffer" }
+  set number [array size ::group_leaf]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] "eco12_clock_leaf_$number"]
+  set net [odb::dbNet_create $block "eco12_clock_leaf_net_$number"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$neighbour getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend ::leaf_buffers $buffer
+  set ::group_leaf($neighbour_name) $net
+  return $net
+}
+
+# clock pins: behind a chain neighbour on a leaf of their own, otherwise as
+# the cone says
 proc connect_new_clocks {registers} {
   set block [ord::get_db_block]
+  set ::leaf_buffers {}
   foreach register $registers {
     lassign $register name master_name pins clock
-    set inst [$block findInst $name]
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
     set iterm [$inst findITerm CLK]
     if {[$iterm getNet] ne "NULL"} { continue }
-    if {[info exists ::chain_neighbour($name)]} {
-      set neighbour [$block findInst $::chain_neighbour($name)]
-      $iterm connect [[$neighbour findITerm CLK] getNet]
+    set key [$inst getName]
+    if {[lindex $clock 0] eq "sibling" && [info exists ::chain_neighbour($key)]} {
+      $iterm connect [group_leaf $::chain_neighbour($key)]
       continue
     }
     switch -- [lindex $clock 0] {
