@@ -151,7 +151,10 @@ ECO_CHECK_SETTINGS = CHECKS_DIR=$(ECO_CHECKS_DIR) CHECK_TOP_DEF=$(ECO_FINAL).def
 
 .PHONY: eco-checks
 eco-checks: $(ECO_DIR)/sources.done
-	$(MAKE) -k $(OWN_CHECKS) $(ECO_CHECK_SETTINGS)
+	@status=0; \
+	$(MAKE) -k $(OWN_CHECKS) $(ECO_CHECK_SETTINGS) || status=1; \
+	$(MAKE) eco-wrap-proof || status=1; \
+	exit $$status
 
 # the ECO configuration's bench, mutants, coverage and early checks, for CI
 ECO_BENCH_CHECKS ?= lock,design,bench,mutants
@@ -165,3 +168,26 @@ eco-coverage: $(ECO_DIR)/sources.done
 
 eco-early: $(ECO_NETLIST)
 	signoff run -j $(THREADS) signoff/$(TOP)_eco.toml --early $(ECO_NETLIST) --out $(ECO_DIR)/early
+
+# EVENT_COUNT through its upper half and the wrap, in simulation from a count
+# set near the end. ECO_COUNT_CONTROL=1 builds the saturating counter of the
+# wrap proof in place of the patched one, and that run has to fail.
+ECO_COUNT_CONTROL ?= 0
+ECO_COUNT_SWAP = $(filter 1,$(ECO_COUNT_CONTROL))
+ECO_COUNT_DIR = $(ECO_CHECKS_DIR)/count-high$(if $(ECO_COUNT_SWAP),-control)
+ECO_COUNTER := $(ECO_SRC)/rtl/top/tau_event_counter.sv
+ECO_COUNT_FILES = $(if $(ECO_COUNT_SWAP),$(patsubst $(ECO_COUNTER),$(ECO_COUNT_DIR)/tau_event_counter.sv,$(ECO_SOURCES)),$(ECO_SOURCES))
+
+.PHONY: eco-count-high
+eco-count-high: $(ECO_DIR)/sources.done
+	$(call need_sources,$(ECO_SOURCES),$(TOP))
+	@rm -rf $(ECO_COUNT_DIR)
+	@mkdir -p $(ECO_COUNT_DIR)
+	@if [ -n '$(ECO_COUNT_SWAP)' ]; then \
+	  test -n '$(filter $(ECO_COUNTER),$(ECO_SOURCES))' \
+	    || { echo "check failed: $(ECO_COUNTER) is not in $(ECO_DESIGN)"; exit 1; }; \
+	  sed 's/^module tau_event_counter_saturating\b/module tau_event_counter/' \
+	    eco/proofs/tau_event_counter_saturating.sv > $(ECO_COUNT_DIR)/tau_event_counter.sv; \
+	fi
+	@$(call sim_four_state,$(ECO_COUNT_DIR)/count_high.log,event_count_high_tb,$(TOP_MODELS) $(ECO_COUNT_FILES) $(ECO_SRC)/tb/event_count_high_tb.sv,) \
+	$(call judge,$(ECO_COUNT_DIR)/count_high.log,COUNT HIGH PASS)
