@@ -71,7 +71,7 @@ eco-change: $(ECO_LAYOUT)/6_change.odb
 eco-cases: $(ECO_DIR)/sources.done
 	python3 $(ECO_SRC)/model/gen_cases.py --level top --root $(CURDIR)
 
-# The 32-bit wrap of EVENT_COUNT, which no run reaches, is proven on the
+# The 32-bit wrap of EVENT_COUNT, which no bench run of the sign-off command reaches, is proven on the
 # counter alone. The control is a counter that saturates, and its proof
 # has to end in a counterexample.
 ECO_WRAP_PROOF ?= $(ECO_DIR)/wrap-proof
@@ -154,6 +154,7 @@ eco-checks: $(ECO_DIR)/sources.done
 	@status=0; \
 	$(MAKE) -k $(OWN_CHECKS) $(ECO_CHECK_SETTINGS) || status=1; \
 	$(MAKE) eco-wrap-proof || status=1; \
+	$(MAKE) eco-count-high || status=1; \
 	exit $$status
 
 # the ECO configuration's bench, mutants, coverage and early checks, for CI

@@ -163,21 +163,75 @@
  the same file list, ``batanghari_tau_tb`` or ``tau_tile_tb`` as the top,
  and the plusargs. Its command is ``SIM`` in ``tools/tools.mk``, described
  in ``tools/README.rst``.
-@@ -307,6 +354,18 @@
+@@ -307,6 +354,72 @@
      make bench-tile
      make bench-top
  
 +Count wrap
 +==========
 +
-+No run reaches the wrap of the 32-bit ``EVENT_COUNT``, so ``make
-+eco-wrap-proof`` proves it on ``tau_event_counter`` alone by induction,
++No run of the sign-off command reaches the wrap of the 32-bit
++``EVENT_COUNT``, so ``make eco-wrap-proof`` proves it on ``tau_event_counter`` alone by induction,
 +from any count. The harness in ``eco/proofs`` drives ``rst_n`` and
 +``event_done`` from registers and checks every rising ``clk`` edge after
 +the first: the count is 0 after a cycle of ``rst_n`` low, one higher
 +after an event, 0 after an event at 2\ :sup:`32` - 1, and unchanged
 +otherwise. A counter that saturates is proven as the control, and its
 +proof must end in a counterexample.
++
++Count wrap in simulation
++========================
++
++``event_count_high_tb`` takes ``EVENT_COUNT`` of the patched top through
++its upper half and the wrap, where the top bench never reads bits 31:16
++as 1. ``make eco-count-high`` runs it in four states from unknown
++registers. Each reset is held for its minimum length with the streams
++idle. After 100 idle cycles, at a falling ``clk`` edge with ``tau_last``
++low, the bench forces ``u_merge.u_event_counter.count`` to 0xFFFFFFF0 and
++releases it 100 ps later. The counter's clock gate is closed until the
++next event ends, so the register keeps the value. This is the bench's
++only access inside the design, and every check is made at the ports.
++
++``EVENT_COUNT`` must read 0xFFFFFFF0, and 24 empty events follow (one
++word with ``rgnR_last`` and a zero candidate in every region), each sent
++once the one before it has left. Every event must give 12 consecutive
++words with ``tau_last`` on the 12th, zero in bits 51:0 and 63:56, and
++the event number in bits 55:52, from 0 for the first event after the
++force. After each event the streams stay idle for 8 cycles, and then
++``EVENT_COUNT`` must read 0xFFFFFFF0 plus the events sent, which wraps to
++0 at the 16th. A read of ``ID`` and one of the unmapped address 0x014
++follow every ``EVENT_COUNT`` read, so that its upper half is seen to
++leave the read data. Every response must be OKAY, and the run fails
++unless reads with bits 31:16 at 0xFFFF and at 0x0000 both occurred. The
++first mismatch stops the run with ``COUNT HIGH FAIL``, the cycle, the
++expected and the received value.
++
++``ECO_COUNT_CONTROL=1`` builds the saturating counter of the wrap proof,
++renamed to ``tau_event_counter``, in place of the patched counter, and
++this run must fail::
++
++    make eco-count-high
++    make eco-count-high ECO_COUNT_CONTROL=1
++
++.. list-table::
++   :header-rows: 1
++
++   * - Run
++     - Log
++     - Result
++   * - patched counter
++     - ``build/eco/checks/count-high/count_high.log``
++     - ``COUNT HIGH PASS``, 16 reads with bits 31:16 at 0xFFFF and 9 at
++       0x0000
++   * - saturating counter
++     - ``build/eco/checks/count-high-control/count_high.log``
++     - ``COUNT HIGH FAIL`` at the read after the 16th event, 0xFFFFFFFF
++       against 0x00000000
++
++Events go in one at a time, so a read in traffic and the cycle in which
++the count is taken are left to the top bench. The count is not reset
++from a high value, and the wrap of the event number is seen only from
++the force onwards.
 +
  Reset and scan checks
  =====================
@@ -597,7 +651,7 @@
                   transfer_cycles, error_responses);
 --- a/tb/event_count_high_tb.sv
 +++ b/tb/event_count_high_tb.sv
-@@ -0,0 +1,297 @@
+@@ -0,0 +1,308 @@
 +module event_count_high_tb;
 +
 +  timeunit 1ns;
@@ -614,7 +668,10 @@
 +  localparam int EVENT_TIMEOUT     = 600;
 +  localparam int AXI_TIMEOUT       = 200;
 +
++  localparam logic [11:0] ADDR_ID          = 12'h000;
 +  localparam logic [11:0] ADDR_EVENT_COUNT = 12'h010;
++  localparam logic [11:0] ADDR_UNMAPPED    = 12'h014;
++  localparam logic [31:0] ID_VALUE         = 32'h5441_5531;
 +  localparam logic [1:0]  OKAY             = 2'b00;
 +  localparam logic [31:0] START_COUNT      = 32'hFFFF_FFF0;
 +
@@ -814,18 +871,26 @@
 +    data = seen_rdata;
 +  endtask
 +
-+  task automatic expect_count(input logic [31:0] expected, input string context_text);
++  task automatic expect_read(input string name, input logic [11:0] address, input logic [31:0] expected,
++                             input string context_text);
 +    logic [1:0]  resp;
 +    logic [31:0] data;
 +
-+    axi_read(ADDR_EVENT_COUNT, resp, data);
++    axi_read(address, resp, data);
 +    if (resp !== OKAY)
-+      fail($sformatf("EVENT_COUNT %s: expected response %b, got %b", context_text, OKAY, resp));
++      fail($sformatf("%s %s: expected response %b, got %b", name, context_text, OKAY, resp));
 +    if (data !== expected)
-+      fail($sformatf("EVENT_COUNT %s: expected %08h, got %08h", context_text, expected, data));
-+    if (data[31:16] == 16'hFFFF) reads_before_wrap++;
-+    if (data[31:16] == 16'h0000) reads_after_wrap++;
-+    $display("cycle %0d: EVENT_COUNT %s reads %08h", cycle, context_text, data);
++      fail($sformatf("%s %s: expected %08h, got %08h", name, context_text, expected, data));
++  endtask
++
++  // EVENT_COUNT, then two reads whose upper half must not follow it
++  task automatic expect_count(input logic [31:0] expected, input string context_text);
++    expect_read("EVENT_COUNT", ADDR_EVENT_COUNT, expected, context_text);
++    if (expected[31:16] == 16'hFFFF) reads_before_wrap++;
++    if (expected[31:16] == 16'h0000) reads_after_wrap++;
++    $display("cycle %0d: EVENT_COUNT %s reads %08h", cycle, context_text, expected);
++    expect_read("ID", ADDR_ID, ID_VALUE, context_text);
++    expect_read("unmapped 0x014", ADDR_UNMAPPED, 32'h0, context_text);
 +  endtask
 +
 +  task automatic send_empty_event();
