@@ -71,9 +71,9 @@ eco-change: $(ECO_LAYOUT)/6_change.odb
 eco-cases: $(ECO_DIR)/sources.done
 	python3 $(ECO_SRC)/model/gen_cases.py --level top --root $(CURDIR)
 
-# The 32-bit wrap of EVENT_COUNT, which no bench run of the sign-off command reaches, is proven on the
-# counter alone. The control is a counter that saturates, and its proof
-# has to end in a counterexample.
+# The 32-bit wrap of EVENT_COUNT, which no bench run of the sign-off
+# command reaches, is proven on the counter alone. The control is a
+# counter that saturates, and its proof has to end in a counterexample.
 ECO_WRAP_PROOF ?= $(ECO_DIR)/wrap-proof
 
 .PHONY: eco-wrap-proof
