@@ -427,11 +427,11 @@ many cycles as the longest chain holds flip-flops.
      - 4,304
      - 9
    * - 11
-     - 5,345
+     - 5,361
      - 4,304
      - 9
    * - 12
-     - 5,341
+     - 5,357
      - 4,304
      - 9
    * - 13
@@ -439,7 +439,7 @@ many cycles as the longest chain holds flip-flops.
      - 4,304
      - 9
    * - 14
-     - 5,343
+     - 5,375
      - 4,304
      - 9
    * - 15
@@ -449,7 +449,11 @@ many cycles as the longest chain holds flip-flops.
 
 Chains are stitched by placement and, at the top, again by clock leaf
 once the tree is built, so their order is given only by the netlist
-that is delivered. The order differs from release 1.0's.
+that is delivered. The order differs from release 1.0's. Release 1.2's
+ECO puts its 64 new flip-flops into chains 11, 12 and 14 behind registers
+of release 1.1 (specification, Release 1.2 engineering change), so those
+three chains are 16, 16 and 32 flip-flops longer than in release 1.1, and
+chain 14 is the longest.
 
 SRAM
 ====

@@ -132,7 +132,8 @@ all 12 words of the event, empty words included. Events are numbered from
 15 to 0. An empty word is zero in bits 51:0, and bits 63:56 are zero. The
 global trigger can compare the number with that of the other blocks to
 check that the events stay aligned. While ``tau_valid`` is low,
-``tau_data`` has no meaning. Release 1.1 has no event number, and bits 55:52 are zero there.
+``tau_data`` has no meaning. Release 1.1 has no event number, and bits
+55:52 are zero there.
 
 Tile ports
 ==========
@@ -378,9 +379,9 @@ address and the data; the slave takes them together and raises
 ``AWREADY`` and ``WREADY`` in the same cycle. A write and a read that
 are both presented in the same cycle are served write first, so the read
 returns the new value. During an apply the write is held, as below, and
-the read presented with it is served first. A write that reaches the register file during an
-apply is held (``AWREADY`` and ``WREADY`` stay low) until the apply ends;
-reads are served during an apply. A write of ``APPLY`` during an apply is
+the read presented with it is served first. A write that reaches the
+register file during an apply is held (``AWREADY`` and ``WREADY`` stay
+low) until the apply ends; reads are served during an apply. A write of ``APPLY`` during an apply is
 held the same way and starts a second apply when the first ends.
 
 Resets
