@@ -41,6 +41,7 @@ place_new_cells $created
 tap_clock_gate $gate_pattern $gate_master $port_pattern
 chain_neighbours $chain_inserts
 connect_new_clocks $eco_registers
+center_leaf_buffers
 set created [concat $created $::leaf_buffers]
 connect_scan_enables $created
 insert_in_chains $chain_inserts

@@ -382,6 +382,21 @@ proc group_leaf {neighbour_name} {
   return $net
 }
 
+# each new leaf buffer goes to the middle of its flops
+proc center_leaf_buffers {} {
+  foreach buffer $::leaf_buffers {
+    set xs {}
+    set ys {}
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      lassign [inst_location [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    $buffer setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+  }
+}
+
 # clock pins: behind a chain neighbour on a leaf of their own, otherwise as
 # the cone says
 proc connect_new_clocks {registers} {

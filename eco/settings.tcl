@@ -1,9 +1,12 @@
 # The counter starts beside the root's output registers, which drive the
-# tau ports next to it. Each new cell of a changed module takes its place
+# tau ports next to it, and the new bits of the read data beside the old
+# ones, on whose gated clocks they run. Each new cell of a changed module takes its place
 # from the pins that it shares with release 1.1's cells and with new cells
 # of its own module, so that the read path stays in the register block.
 set anchors {
   u_merge.* {u_merge.u_root.out_last$_DFF_P_}
+  u_regs.u_register_file.response_data* {u_regs.u_register_file.response_data[13]$_DFFE_PP_}
+  u_regs.u_axi_slave.read_high* {u_regs.u_axi_slave.s_axi_rdata[15]$_SDFF_PP0_}
 }
 set groups {u_merge.* u_regs.*}
 
