@@ -68,7 +68,13 @@ detailed_placement
 protect_old_design $start_cells $start_nets
 global_route -end_incremental
 estimate_parasitics -global_routing
+# Only nets that break a slew, load or fanout limit are repaired: on the
+# others the repair's own rules for wires over the tiles and for nets near
+# their limits put in about 600 buffers that no limit asks for.
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_path change.violators.rpt]
+set spared [spare_limit_keepers [stage_path change.violators.rpt] $start_nets]
 repair_design
+foreach net $spared { $net setDoNotTouch 0 }
 global_route -start_incremental
 repair_timing -setup_margin 20 -hold_margin 10
 detailed_placement

@@ -664,3 +664,27 @@ proc retap_clock_gate {gate_pattern} {
   }
   puts [format "eco: %s tapped on %s, expected %.1f ps from the mean at worst" [$gate getName] [$best getName] $best_miss]
 }
+
+# new and touched nets that keep their limits are held from repair_design,
+# and returned, so that only the violators are buffered
+proc spare_limit_keepers {report start_nets} {
+  set block [ord::get_db_block]
+  set violating [dict create]
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {![regexp {^(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} { continue }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { continue }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net ne "NULL"} { dict set violating [$net getName] 1 }
+  }
+  close $file
+  set spared {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [dict exists $violating [$net getName]]} { continue }
+    $net setDoNotTouch 1
+    lappend spared $net
+  }
+  puts "change: [dict size $violating] nets break a limit, [llength $spared] others held from repair_design"
+  return $spared
+}
