@@ -77,6 +77,10 @@ The files of release 1.1, as run clean-signoff-4 on commit e81549f wrote them:
      - 610,714
      - ``040a17594a436fb6688916e71a77e28142d6abf28d08211a8c9f9fa1afe2e21f``
 
+Release 1.2, not yet released, changes only the top. In run
+clean-signoff-6 (commit 644ef71) all nine ``tau_tile`` files above came
+out with the same sizes and SHA-256.
+
 Each timing model is written with only its own corner loaded, from the
 functional constraints with ``scan_en`` left free and without input
 driving cells, so it holds the shift paths too. The layout has one

@@ -830,15 +830,19 @@ Cells of release 1.1 that no longer drive anything are then removed,
 with the hold buffers on their nets.
 
 The fill and decap cells come out first, since they take every free
-site. The cells synthesized from ``tau_event_counter`` start at the root
-node's ``out_last`` register. Every other new cell is put at the mean
-position of the placed pins that it connects to, in rounds, so that the
-read multiplexer starts in the west column. All are then legalized into
+site. The new cells of the merge, the counter among them, start at the
+root node's ``out_last`` register, and the new bits of ``response_data``
+and ``read_high`` beside ``response_data[13]`` and ``s_axi_rdata[15]``.
+Every other new cell is put at the mean position of the placed pins that
+it connects to, in rounds, counting only release 1.1's cells and new
+cells of its own module, so that the read multiplexer starts in the
+register block. All are then legalized into
 free sites with every cell of release 1.1 locked, so that none of them
 moves, and the fill is placed again. Repair after the change runs with
 the flow's constraints, which leave ``scan_en`` free, so the new scan
 hops are repaired for hold too. It may buffer and size only new cells
-and nets and the nets that the cones read. All twenty changed ports
+and nets and the nets that the cones read, and the design rule repair
+acts only on the nets that break a slew, load or fanout limit. All twenty changed ports
 have a port buffer in release 1.1, and the ECO script stops on a port
 that has none.
 

@@ -470,6 +470,116 @@ cells.
      - 
      - 
      - ``clock-1.rst``, ``excerpts/*.release-2.txt``
+   * - eco-trial-1
+     - top, release 1.1 copied over itself
+     - ECO routed and extracted
+     - +61.4 (flow)
+     - 0
+     - +12.3 (flow, FF)
+     - 
+     - 0
+     - 
+     - ``eco-1.rst``
+   * - eco-change-1
+     - top, release 1.2 ECO
+     - ECO routed and extracted
+     - -110.8 (flow)
+     - -1,531
+     - +12.3 (flow, FF)
+     - 
+     - 0
+     - 
+     - ``eco-1.rst``
+   * - eco-change-2
+     - top, release 1.2 ECO
+     - detailed route, 74 shorts; extraction refused
+     - 
+     - 
+     - 
+     - 
+     - 74
+     - 
+     - ``eco-1.rst``
+   * - eco-change-3
+     - top, release 1.2 ECO
+     - ECO routed and extracted
+     - +16.0 (flow)
+     - 0
+     - +12.3 (flow, FF)
+     - 
+     - 0
+     - 
+     - ``eco-1.rst``
+   * - eco-change-4
+     - top, release 1.2 ECO
+     - ECO routed and extracted
+     - +32.2 (flow)
+     - 0
+     - +12.3 (flow, FF)
+     - 
+     - 0
+     - 
+     - ``eco-1.rst``
+   * - eco-repair-2
+     - top, release 1.2 ECO
+     - repair on extracted wires, routed
+     - +45.3 (flow)
+     - 0
+     - +12.3 (flow, FF)
+     - 
+     - 0
+     - 
+     - ``eco-1.rst``
+   * - eco-signoff-1
+     - top, eco-repair-2
+     - partial sign-off, equivalence failed on 4 outputs, clock slew 67.1 ps at TT
+     - +55.7
+     - 0
+     - +11.9 (FF)
+     - 
+     - 
+     - 10,807.0
+     - ``eco-1.rst``
+   * - clean-signoff-5
+     - tile and top ECO, commit 0b51806
+     - ``make signoff``, tile SIGNOFF PASS; top clock slew 92.0 ps at TT, stopped before DRC
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``eco-1.rst``
+   * - clean-signoff-6
+     - tile, commit 644ef71
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +38.5
+     - 0
+     - +10.9 (FF)
+     - 
+     - 0 (36 of 140 windows)
+     - 8,292.0
+     - ``eco-1.rst``, ``excerpts/tau_tile.signoff-7.txt``
+   * - clean-signoff-6
+     - top ECO, commit 644ef71
+     - ``make signoff`` from a clean checkout, SIGNOFF FAIL on the goal cells_added (1,915, at most 1,456)
+     - +60.7
+     - 0
+     - +11.9 (FF)
+     - 
+     - 0 (460 of 2,300 windows)
+     - 10,812.0
+     - ``eco-1.rst``, ``excerpts/batanghari_tau_eco.signoff-1.txt``
+   * - eco-repair-5
+     - top, release 1.2 ECO, commit bfb9c25
+     - repair on violators only, routed and extracted; 1,449 cells added
+     - +61.2 (flow)
+     - 0
+     - +12.3 (flow, FF)
+     - 
+     - 0
+     - 
+     - ``eco-1.rst``
 
 The project's own checks were run on the same state: the scan shift
 simulation passes through all 16 chains of the tile (666 cycles) and of
