@@ -323,7 +323,8 @@ E13). The ``top_eco:NAME`` runs are those of the patched top bench.
      - medium
      - Interface specification (Transfers): the write is held and the
        read presented with it is served first.
-     - ``top_eco:apply``
+     - not yet tested: ``top_eco:reset_axi`` presents a write and a read
+       together only outside an apply (listed in the README)
    * - E5
      - The fill takes every free site, and fill removed and placed
        again would show in the frozen placement.
@@ -359,14 +360,16 @@ E13). The ``top_eco:NAME`` runs are those of the patched top bench.
      - low
      - Interface specification: the low four bits equal bits 55:52 of
        the next word with ``tau_last`` from the sampling cycle on.
-     - ``top_eco:axi`` (reads around ``tau_last``)
+     - ``top_eco:reset_axi`` (reads placed from three cycles before to two
+       after the edge that samples an event's last word)
    * - E10
      - A bench of a few thousand events never sets the count's upper
        bits or reaches the wrap.
      - low
      - The wrap is proved on the counter, with a saturating copy that
-       must fail; the bench's reads cover the bits that it reaches.
-     - ``make eco-wrap-proof``
+       must fail, and a bench sets the count near its end and reads all
+       32 bits through the wrap.
+     - ``make eco-wrap-proof``, ``make eco-count-high``
    * - E11
      - "When ``s_axi_aresetn`` falls" is not a clock edge.
      - low
