@@ -323,8 +323,9 @@ E13). The ``top_eco:NAME`` runs are those of the patched top bench.
      - medium
      - Interface specification (Transfers): the write is held and the
        read presented with it is served first.
-     - not yet tested: ``top_eco:reset_axi`` presents a write and a read
-       together only outside an apply (listed in the README)
+     - ``top_eco:reset_axi`` (a write and a read of ``BORDER_WINDOW``
+       presented together during an apply: the read is taken first and
+       returns the old value, and the write is taken after the apply)
    * - E5
      - The fill takes every free site, and fill removed and placed
        again would show in the frozen placement.

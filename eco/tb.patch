@@ -112,7 +112,24 @@
  
  In every top run the AXI channels are checked. ``BVALID`` and ``RVALID``
  are held with a stable response until ``BREADY`` or ``RREADY``.
-@@ -230,6 +255,24 @@
+@@ -198,9 +223,13 @@
+ the address or the data late, a write and a read in the same cycle,
+ ``WSTRB``, unaligned addresses, and the ``APPLY`` rules (byte 0 and bit 0
+ needed, ``APPLY_BUSY`` set right after the response, writes held until
+-the apply ends, a second apply). It then applies each reset alone at its
+-minimum length with transfers waiting through it, both together, and an
+-access in the first cycle after each ends.
++the apply ends, a second apply). During an apply, a write and a read of
++``BORDER_WINDOW`` are presented in the same cycle. The read must be
++taken first and return the old value, and the write must be taken after
++the last tau word of the apply's drain, with no tau word in the 24
++cycles after it, and answered OKAY. It then applies each reset alone at
++its minimum length with transfers waiting through it, both together, and
++an access in the first cycle after each ends.
+ 
+ Then ``rst_n`` falls in each cycle of a write, a read and an apply
+ request, from at least two cycles before the take to at least two cycles
+@@ -230,6 +259,24 @@
  first of four empty region-events. Exactly four events of zero taus must
  come out, and the cut counters must read 0, so every hadron was dropped.
  
@@ -137,7 +154,7 @@
  Case files
  ==========
  
-@@ -242,7 +285,9 @@
+@@ -242,7 +289,9 @@
  edge while the streams go on. A transfer that it abandons is repeated
  afterwards, and transfers queued behind it wait for it to end.
  ``APPLY_WAIT`` reads ``STATUS`` until ``APPLY_BUSY`` is clear. A read
@@ -148,7 +165,7 @@
  ``SPACING`` line (op 9) gives an event number in bits 63:32 and a number
  of cycles in bits 31:0, and the first tau word of that event must follow
  the first word of the event before it by at least that many cycles.
-@@ -295,9 +340,11 @@
+@@ -295,9 +344,11 @@
      build/tile_tb/Vtau_tile_tb +test=corners +noise=1
  
  The top is built the same way from ``design.json`` with both models and
@@ -163,7 +180,7 @@
  the same file list, ``batanghari_tau_tb`` or ``tau_tile_tb`` as the top,
  and the plusargs. Its command is ``SIM`` in ``tools/tools.mk``, described
  in ``tools/README.rst``.
-@@ -307,6 +354,72 @@
+@@ -307,6 +358,72 @@
      make bench-tile
      make bench-top
  
@@ -238,17 +255,18 @@
  
 --- a/tb/batanghari_tau_tb.sv
 +++ b/tb/batanghari_tau_tb.sv
-@@ -21,6 +21,9 @@
+@@ -21,6 +21,10 @@
    localparam int APPLY_POLLS     = 400;
    localparam int WATCHDOG_MARGIN = 60000;
    localparam int MERGE_CASES     = 8;
++  localparam int APPLY_QUIET     = 24;
 +  localparam int COUNT_RING      = 1024;
 +  localparam int PLACED_OFFSETS  = 6;
 +  localparam int PLACE_ATTEMPTS  = 40;
  
    // design timing behind the merge buffer figure: rst_n reaches the merge
    // through two registers, the tiles' four words enter the buffers one a cycle
-@@ -50,6 +53,7 @@
+@@ -50,6 +54,7 @@
    localparam logic [11:0] ADDR_CONTROL  = 12'h004;
    localparam logic [11:0] ADDR_STATUS   = 12'h008;
    localparam logic [11:0] ADDR_BORDER   = 12'h00c;
@@ -256,7 +274,7 @@
    localparam logic [11:0] ADDR_TILE     = 12'h100;
    localparam logic [11:0] ADDR_CUT_EVENTS     = 12'h200;
    localparam logic [11:0] ADDR_CUT_CANDIDATES = 12'h220;
-@@ -160,6 +164,7 @@
+@@ -160,6 +165,7 @@
      int          address_delay;
      int          data_delay;
      logic        compare;
@@ -264,7 +282,15 @@
      logic        retry;
      logic [11:0] address;
      logic [31:0] data;
-@@ -275,6 +280,12 @@
+@@ -240,6 +246,7 @@
+   logic [1:0]   result_read_resp [RESULT_RING];
+   bit           result_abandoned [RESULT_RING];
+   int           result_handshake [RESULT_RING];
++  int           result_read_handshake [RESULT_RING];
+   int           result_start     [RESULT_RING];
+   int           result_response  [RESULT_RING];
+   int           result_first_valid [RESULT_RING];
+@@ -275,6 +282,12 @@
    logic [1:0]   held_rresp;
    logic [31:0]  held_rdata;
  
@@ -277,7 +303,7 @@
    // directed traffic
    int           traffic_phase;
    int           traffic_words [REGIONS];
-@@ -493,7 +504,17 @@
+@@ -493,7 +506,17 @@
        fail($sformatf("SLVERR read of 0x%03h returned data %08h, not 0", request.address, data));
    endtask
  
@@ -295,7 +321,23 @@
      bit want_write;
      bit want_read;
      bit write_taken;
-@@ -580,12 +601,19 @@
+@@ -513,6 +536,7 @@
+     index = request.id % RESULT_RING;
+     result_start[index] = cycle;
+     result_handshake[index] = -1;
++    result_read_handshake[index] = -1;
+     result_response[index] = -1;
+     result_first_valid[index] = -1;
+     handshake = -1;
+@@ -573,6 +597,7 @@
+     drive_axi_idle();
+     result_abandoned[index] = abandoned;
+     result_handshake[index] = want_write ? handshake : read_handshake;
++    result_read_handshake[index] = read_handshake;
+     if (request.kind == KIND_READ) begin
+       result_resp[index] = result_read_resp[index];
+       result_data[index] = result_read_data[index];
+@@ -580,12 +605,19 @@
        result_data[index] = result_read_data[index];
      end
  
@@ -318,7 +360,7 @@
        end
      end
    endtask
-@@ -723,6 +751,7 @@
+@@ -723,6 +755,7 @@
      if (rst_n === 1'b0 && cycle - core_reset_fall >= RESET_SETTLE) begin
        checking = 1'b1;
        burst_position = 0;
@@ -326,7 +368,7 @@
        if (tau_valid !== 1'b0) fail("tau_valid high during rst_n");
      end else if (checking) begin
        if (tau_valid === 1'b1) begin
-@@ -741,9 +770,13 @@
+@@ -741,9 +774,13 @@
                             seen_count, seen_count / TAU_WORDS, seen_count % TAU_WORDS,
                             expected[seen_count], tau_data));
          end
@@ -341,7 +383,7 @@
            fail($sformatf("tau word %0d of an empty event is %016h", burst_position, tau_data));
          seen_count++;
          burst_position = (burst_position + 1) % TAU_WORDS;
-@@ -783,6 +816,8 @@
+@@ -783,6 +820,8 @@
          fail($sformatf("tau_valid fell after %0d words of an event", burst_position));
        end
      end
@@ -350,7 +392,7 @@
    end
  
    // an interval counts only while events queue, that is when the later
-@@ -845,6 +880,7 @@
+@@ -845,6 +884,7 @@
            request.line = line;
            request.not_before = cycle + 1;
            request.compare = word[543:540] == OP_AXI_READ;
@@ -358,7 +400,7 @@
            request.retry = 1'b1;
            request.address = word[43:32];
            request.data = word[31:0];
-@@ -1060,7 +1096,7 @@
+@@ -1060,7 +1100,7 @@
      fall = start + offset;
      handshake = result_handshake[index];
      error = result_resp[index] === RESP_SLVERR;
@@ -367,7 +409,7 @@
  
      // exactly one transfer and one response, and none later
      repeat (40) tick();
-@@ -1108,6 +1144,109 @@
+@@ -1108,6 +1148,109 @@
          sweep_fail($sformatf("no rst_n in the %s sweep fell %0d cycles after the take", kind, cycles));
    endtask
  
@@ -477,15 +519,17 @@
    task automatic run_directed();
      int first;
      int id;
-@@ -1118,6 +1257,7 @@
+@@ -1118,6 +1261,9 @@
      logic [31:0] after;
      int take;
      int answer;
 +    int count;
++    int read_take;
++    int write_take;
      axi_request_t request;
      axi_reset_t reset;
  
-@@ -1128,6 +1268,13 @@
+@@ -1128,6 +1274,13 @@
      expect_read(ADDR_STATUS, 32'h0, "status after reset");
      expect_read(ADDR_BORDER, BORDER_RESET, "border window after reset");
      expect_read(ADDR_TILE + 12'h00c, 32'd529, "signal_cone2 after reset");
@@ -499,7 +543,45 @@
      write_register(ADDR_BORDER, 32'h0000_0033);
      expect_read(ADDR_BORDER, 32'h0000_0033, "border window read-back");
  
-@@ -1246,6 +1393,43 @@
+@@ -1206,6 +1359,37 @@
+     wait_apply_idle("second apply");
+     expect_read(ADDR_BORDER, 32'h0000_002a, "border window after the applies");
+ 
++    // a write and a read together during an apply
++    // The apply ends only once the merge is empty, so no tau word may leave
++    // after the held write is taken. An event started after the apply needs
++    // far more than APPLY_QUIET cycles to reach the port.
++    write_register(ADDR_CONTROL, 32'h0000_0001);
++    expect_read(ADDR_STATUS, 32'h1, "status before a write and a read during an apply");
++    id = axi_submit(KIND_PAIR, ADDR_BORDER, 32'h0000_002b, 4'hf, 0);
++    finish_request(id);
++    index = id % RESULT_RING;
++    read_take = result_read_handshake[index];
++    write_take = result_handshake[index];
++    if (write_take <= read_take)
++      fail($sformatf("write during an apply taken in cycle %0d, the read presented with it in cycle %0d",
++                     write_take, read_take));
++    if (result_read_resp[index] !== RESP_OKAY || result_read_data[index] !== 32'h0000_002a)
++      fail($sformatf("read beside a write during an apply returned %08h response %b, expected the old value 0000002a OKAY",
++                     result_read_data[index], result_read_resp[index]));
++    if (result_resp[index] !== RESP_OKAY)
++      fail($sformatf("write held by an apply answered %b", result_resp[index]));
++    while (cycle < write_take + APPLY_QUIET) tick();
++    if (previous_last <= read_take)
++      fail($sformatf("no tau word left between the read in cycle %0d and the write in cycle %0d, so the hold is not shown",
++                     read_take, write_take));
++    if (previous_first >= write_take || previous_last >= write_take)
++      fail($sformatf("tau word in cycle %0d after the write held by an apply was taken in cycle %0d",
++                     previous_last >= write_take ? previous_last : previous_first, write_take));
++    $display("during an apply the read is taken in cycle %0d, the last tau word leaves in cycle %0d and the write is taken in cycle %0d",
++             read_take, previous_last, write_take);
++    expect_read(ADDR_STATUS, 32'h0, "status after a write held by an apply");
++    expect_read(ADDR_BORDER, 32'h0000_002b, "border window after a write held by an apply");
++
+     // first access after rst_n ends, on both clk phases
+     for (int phase = 0; phase < 2; phase++) begin
+       align_axi();
+@@ -1246,6 +1430,43 @@
      expect_read(ADDR_BORDER, 32'h0000_0066, "write held over both resets");
      expect_read(ADDR_TILE + 12'h004, 32'd12, "strip_deta after both resets");
  
@@ -543,7 +625,7 @@
      // length of a plain write
      align_axi();
      id = axi_submit(KIND_WRITE, ADDR_BORDER, 32'h0000_0070, 4'hf, 0);
-@@ -1305,6 +1489,35 @@
+@@ -1305,6 +1526,35 @@
      end
      end_sweep("read", take, answer);
  
@@ -579,7 +661,7 @@
      // rst_n falling in each cycle of an apply request
      time_transfer(KIND_WRITE, ADDR_CONTROL, 32'h1, take, answer);
      wait_apply_idle("apply before the sweep");
-@@ -1404,6 +1617,7 @@
+@@ -1404,6 +1654,7 @@
        expect_read(ADDR_CUT_CANDIDATES + 12'(4 * r), 32'h0, "candidates cut after rst_n");
      end
      expect_read(ADDR_STATUS, 32'h0, "status at the end");
@@ -587,7 +669,7 @@
      repeat (DRAIN_CYCLES) step_idle();
      if (sweep_failures != 0)
        fail($sformatf("%s (%0d rules broken in the rst_n sweeps)", sweep_first_failure, sweep_failures));
-@@ -1469,9 +1683,12 @@
+@@ -1469,9 +1720,12 @@
    task automatic run_cut_regions();
      int events;
      int ahead;
@@ -600,7 +682,7 @@
        for (int k = 0; k < ahead + 20; k++) begin
          for (int w = 0; w < TAU_WORDS; w++) expected[events * TAU_WORDS + w] = '0;
          if (k < 16 || k >= ahead) expected[events * TAU_WORDS] = centre_tau(region);
-@@ -1482,6 +1699,10 @@
+@@ -1482,6 +1736,10 @@
          expected[events * TAU_WORDS] = strip_tau(region, photons);
          events++;
        end
@@ -611,7 +693,7 @@
      end
      expected_count = events * TAU_WORDS;
  
-@@ -1497,6 +1718,7 @@
+@@ -1497,6 +1755,7 @@
                      $sformatf("events cut with region %0d ahead", region));
          expect_read(ADDR_CUT_CANDIDATES + 12'(4 * r), 32'd0, "candidates cut");
        end
@@ -619,7 +701,7 @@
        schedule_core_reset(cycle + 1, CORE_RESET_MIN);
        repeat (CORE_RESET_MIN + 4) step_idle();
      end
-@@ -1552,6 +1774,9 @@
+@@ -1552,6 +1811,9 @@
      last_input = -1;
      previous_first = -1;
      merge_cases = 0;
@@ -629,7 +711,7 @@
      sweep_failures = 0;
      last_disturbance = 0;
      core_reset_fall = 0;
-@@ -1589,8 +1814,8 @@
+@@ -1589,8 +1851,8 @@
      end else begin
        for (int i = 0; i < STIM_LINES; i++) stimulus[i] = '0;
        for (int i = 0; i < EXPECT_LINES; i++) expected[i] = NO_WORD;
@@ -640,7 +722,7 @@
        while (expected_count < EXPECT_LINES && expected[expected_count] !== NO_WORD)
          expected_count++;
        if (stimulus[0][543:540] == 4'h0) fail({"no stimulus for test ", test_name});
-@@ -1628,6 +1853,8 @@
+@@ -1628,6 +1890,8 @@
          $display("FIGURE block_latency_cycles %0d", max_latency);
        if (skipped_compares != 0)
          $display("%0d register reads answered SLVERR over a reset and were not compared", skipped_compares);
