@@ -1,6 +1,6 @@
-=====================================
+=================================
 ECO of release 1.2 on release 1.1
-=====================================
+=================================
 
 Release 1.2 adds the event number and ``EVENT_COUNT`` to release 1.1's
 final top database (build of run clean-signoff-4, commit e81549f) by the
@@ -207,3 +207,20 @@ TT at most 43.8 ps (the counter's flops).
    * - latency, interval
      - 80, 24 cycles
      - 80, 24 cycles
+
+eco-signoff-4 ran the whole sign-off of the ECO's top on that layout, in
+the development build rather than a new checkout and without
+``--record``. It passed 30 checks, the goals among them::
+
+    PASS  goals        8 of 8 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for batanghari_tau_eco: run once with --record, and commit it
+
+with 1,449 cells added, 703 removed, none moved or resized, 3,236 nets
+rerouted, setup +66.8 ps at SS, hold +11.9 ps at FF, port registers within
+15.0 ps of their clock's mean, clock slew 41.7 ps at TT, and 183.9 mW. The
+bench patch gained the case of design review E4 while this run was going,
+so its bench and gate simulation may have read either version; both
+passed. The clean run with ``--record`` and the release run on this
+layout were not made in this session.
+

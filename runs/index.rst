@@ -580,6 +580,16 @@ cells.
      - 0
      - 
      - ``eco-1.rst``
+   * - eco-signoff-4
+     - top ECO, commit bfb9c25, development build
+     - whole sign-off, 30 checks passed, record not written (no ``--record``)
+     - +66.8
+     - 0
+     - +11.9 (FF)
+     - 
+     - 0 (460 of 2,300 windows)
+     - 10,783.0
+     - ``eco-1.rst``
 
 The project's own checks were run on the same state: the scan shift
 simulation passes through all 16 chains of the tile (666 cycles) and of
