@@ -13,6 +13,20 @@ batanghari_tau,setup_slack_ns,0.068266
 batanghari_tau,synth_cells,45739
 batanghari_tau,timed_endpoints,71246
 batanghari_tau,wire_length_um,691489
+batanghari_tau_eco,bench_block_latency_cycles,80
+batanghari_tau_eco,bench_event_interval_cycles,24
+batanghari_tau_eco,cell_area_um2,10782.9
+batanghari_tau_eco,core_area_um2,225362
+batanghari_tau_eco,die_area_um2,228256
+batanghari_tau_eco,excepted_endpoints,0
+batanghari_tau_eco,exceptions,2
+batanghari_tau_eco,hold_slack_ns,0.011879
+batanghari_tau_eco,period_ns,0.941
+batanghari_tau_eco,power_mw,183.898
+batanghari_tau_eco,setup_slack_ns,0.066832
+batanghari_tau_eco,synth_cells,46090
+batanghari_tau_eco,timed_endpoints,71534
+batanghari_tau_eco,wire_length_um,722965
 tau_tile,bench_event_interval_cycles,24
 tau_tile,bench_tile_latency_cycles,57
 tau_tile,cell_area_um2,8292.03
