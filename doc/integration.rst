@@ -14,7 +14,77 @@ block and what was and was not checked.
 Delivered files
 ===============
 
-The files of release 1.1, as run clean-signoff-4 on commit e81549f wrote them:
+The files of release 1.2, as run clean-signoff-7 on commit 80ea983 wrote
+them (``make handoff``, ``build/handoff/MANIFEST``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``batanghari_tau.func.sdc``
+     - 2,041
+     - ``4984e3e6e49f415f01daf06a6f59465d2cb14d8104218e325e2569d631dfdef3``
+   * - ``batanghari_tau.gds``
+     - 237,665,222
+     - ``7fca469ee585fa863a401685d10301b2a56e749b9acb3db7317ba29ada966c48``
+   * - ``batanghari_tau.lef``
+     - 118,321
+     - ``39a11fc5b76fdf6580c891c5c63334e3f79fbff263e0991c3e018141dc30f429``
+   * - ``batanghari_tau.shift.sdc``
+     - 1,640
+     - ``1842697fc12b3e831e2b3e05196c6fcc0923c594596cdc137a6bb8e49342396e``
+   * - ``batanghari_tau.spef``
+     - 99,278,271
+     - ``b28e2cc2d48ae3864421602d9d7b685fd385c3645c3dbe6cfb95253360081115``
+   * - ``batanghari_tau.v``
+     - 13,737,224
+     - ``480f4337e7f2189cd60684dbabfb487a18437150e72482cd2294c5a6e41f73d2``
+   * - ``batanghari_tau_ff.lib``
+     - 1,455,854
+     - ``26c0a3cf972d13a644bb7b284312b6183a6ac0735a10c7a23c513e13e96640b8``
+   * - ``batanghari_tau_ss.lib``
+     - 1,463,092
+     - ``50e5cc23f59889b290973d0d8979c0eabca479fe217715b491123ab1f89f6c76``
+   * - ``batanghari_tau_tt.lib``
+     - 1,457,867
+     - ``8f5332a9fab50f069317e66eb769c9564c5696693b781842efa3ed65061bd55a``
+   * - ``tau_tile.func.sdc``
+     - 1,449
+     - ``697f0d042de03405b5ec3838537302a42a91cbc69d3f92fab61b978c178c48cf``
+   * - ``tau_tile.gds``
+     - 88,547,926
+     - ``16da46ac9fcc8d3b9b577cefbea78264615b270104b0547a7c29176523c327e2``
+   * - ``tau_tile.lef``
+     - 37,055
+     - ``eab93645082cc7b9b03b3d50e970309d37e970e9dd71d257188bcd59d3bbd04c``
+   * - ``tau_tile.shift.sdc``
+     - 784
+     - ``d4b9360b9572d98244775d554b07c0d603e85a58ebb5e482b9fbd5f6264d68df``
+   * - ``tau_tile.spef``
+     - 62,355,407
+     - ``79fcb6482ee3b045803e892ef6d648f344442a8d5c29eb83c8844a87bf587359``
+   * - ``tau_tile.v``
+     - 13,629,150
+     - ``53466a6309a6340ccf558dcfe8fe84ba11373fe1881b6c0f8f6166e6b93783b4``
+   * - ``tau_tile_ff.lib``
+     - 617,793
+     - ``ad4bb50e2156cb90ff9586562f4c2784713bba676cbce56dd3dc31dce0aebae4``
+   * - ``tau_tile_ss.lib``
+     - 599,187
+     - ``70130ee184d1567901279ad4d85b46294584033031db221b1121f561bf6a1c31``
+   * - ``tau_tile_tt.lib``
+     - 610,714
+     - ``040a17594a436fb6688916e71a77e28142d6abf28d08211a8c9f9fa1afe2e21f``
+
+The nine ``tau_tile`` files are those of release 1.1, byte for byte: the
+ECO does not touch the tile. Of the top's files, the SDCs and the LEF
+abstract are also unchanged, since the ECO keeps the ports, pins and
+outline; the GDS, netlist, SPEF and timing models are new.
+
+The top's files of release 1.1, as run clean-signoff-4 on commit e81549f
+wrote them (its tile files are those above):
 
 .. list-table::
    :header-rows: 1
@@ -49,37 +119,6 @@ The files of release 1.1, as run clean-signoff-4 on commit e81549f wrote them:
    * - ``batanghari_tau_tt.lib``
      - 1,425,299
      - ``28ad59362982c63cb3da9029b707af286d6514d9e1b2e173c6f6e0b2de31ed0e``
-   * - ``tau_tile.func.sdc``
-     - 1,449
-     - ``697f0d042de03405b5ec3838537302a42a91cbc69d3f92fab61b978c178c48cf``
-   * - ``tau_tile.gds``
-     - 88,547,926
-     - ``16da46ac9fcc8d3b9b577cefbea78264615b270104b0547a7c29176523c327e2``
-   * - ``tau_tile.lef``
-     - 37,055
-     - ``eab93645082cc7b9b03b3d50e970309d37e970e9dd71d257188bcd59d3bbd04c``
-   * - ``tau_tile.shift.sdc``
-     - 784
-     - ``d4b9360b9572d98244775d554b07c0d603e85a58ebb5e482b9fbd5f6264d68df``
-   * - ``tau_tile.spef``
-     - 62,355,407
-     - ``79fcb6482ee3b045803e892ef6d648f344442a8d5c29eb83c8844a87bf587359``
-   * - ``tau_tile.v``
-     - 13,629,150
-     - ``53466a6309a6340ccf558dcfe8fe84ba11373fe1881b6c0f8f6166e6b93783b4``
-   * - ``tau_tile_ff.lib``
-     - 617,793
-     - ``ad4bb50e2156cb90ff9586562f4c2784713bba676cbce56dd3dc31dce0aebae4``
-   * - ``tau_tile_ss.lib``
-     - 599,187
-     - ``70130ee184d1567901279ad4d85b46294584033031db221b1121f561bf6a1c31``
-   * - ``tau_tile_tt.lib``
-     - 610,714
-     - ``040a17594a436fb6688916e71a77e28142d6abf28d08211a8c9f9fa1afe2e21f``
-
-Release 1.2, not yet released, changes only the top. In run
-clean-signoff-6 (commit 644ef71) all nine ``tau_tile`` files above came
-out with the same sizes and SHA-256.
 
 Each timing model is written with only its own corner loaded, from the
 functional constraints with ``scan_en`` left free and without input
@@ -88,7 +127,8 @@ extraction corner, so one SPEF serves every corner. The models were
 checked against the timer on the routed layout with its SPEF (``make
 check-views``): every input's setup and hold and every output's
 clock-to-output, at SS, TT and FF, agree within 4.0 ps for every
-port group (``make check-views``, run clean-signoff-4).
+port group (``make check-views`` on release 1.2's top, run
+clean-signoff-7; 4.0 ps in release 1.1's run clean-signoff-4).
 
 The clock-to-output tables of the models carry no timing derate, while
 their setup and hold tables do. A chip timer that applies the block's
@@ -120,8 +160,9 @@ and FF on the flow's extraction. Both levels' clock trees are SLVT.
 
 The insertion delay from each clock pin to the port registers (the first
 register behind an input, the last ahead of an output), as the timer
-gives it on the routed layout with the flow's extraction, one corner at a
-time, on the late edge (``make check-views``, run clean-signoff-4):
+gives it on release 1.2's routed layout with the flow's extraction, one
+corner at a time, on the late edge (``make check-views``, run
+clean-signoff-7):
 
 .. list-table::
    :header-rows: 1
@@ -137,108 +178,116 @@ time, on the late edge (``make check-views``, run clean-signoff-4):
    * - SS
      - ``axi_clk``
      - inputs
-     - 54
-     - 767.2
-     - 761.2
-     - 775.0
-     - 13.8
-   * - SS
-     - ``axi_clk``
-     - outputs
-     - 23
-     - 769.0
-     - 767.0
-     - 770.6
-     - 3.6
-   * - SS
-     - ``clk``
-     - inputs
-     - 321
-     - 756.9
-     - 743.0
-     - 774.6
-     - 31.6
-   * - SS
-     - ``clk``
-     - outputs
      - 70
-     - 756.2
-     - 746.9
-     - 770.9
-     - 24.0
+     - 773.6
+     - 766.2
+     - 779.1
+     - 13.0
+   * - SS
+     - ``axi_clk``
+     - outputs
+     - 23
+     - 776.7
+     - 773.6
+     - 778.5
+     - 4.9
+   * - SS
+     - ``clk``
+     - inputs
+     - 321
+     - 759.8
+     - 747.3
+     - 776.8
+     - 29.5
+   * - SS
+     - ``clk``
+     - outputs
+     - 74
+     - 761.9
+     - 750.8
+     - 774.3
+     - 23.5
    * - TT
      - ``axi_clk``
      - inputs
-     - 54
-     - 600.7
-     - 598.1
-     - 606.1
-     - 8.0
+     - 70
+     - 605.8
+     - 601.6
+     - 609.8
+     - 8.2
    * - TT
      - ``axi_clk``
      - outputs
      - 23
-     - 599.5
-     - 598.1
-     - 600.7
-     - 2.6
+     - 606.1
+     - 601.6
+     - 608.5
+     - 6.9
    * - TT
      - ``clk``
      - inputs
      - 321
-     - 598.2
-     - 589.1
-     - 611.9
+     - 600.8
+     - 591.0
+     - 613.8
      - 22.8
    * - TT
      - ``clk``
      - outputs
-     - 70
-     - 594.7
-     - 588.8
-     - 610.6
-     - 21.8
+     - 74
+     - 599.1
+     - 592.0
+     - 614.5
+     - 22.5
    * - FF
      - ``axi_clk``
      - inputs
-     - 54
-     - 507.8
-     - 501.6
-     - 515.0
-     - 13.4
+     - 70
+     - 512.2
+     - 504.8
+     - 518.4
+     - 13.6
    * - FF
      - ``axi_clk``
      - outputs
      - 23
-     - 504.6
-     - 501.6
-     - 506.4
-     - 4.8
+     - 510.7
+     - 504.8
+     - 513.6
+     - 8.9
    * - FF
      - ``clk``
      - inputs
      - 321
-     - 510.5
-     - 502.0
-     - 522.2
-     - 20.2
+     - 512.9
+     - 504.6
+     - 524.0
+     - 19.4
    * - FF
      - ``clk``
      - outputs
-     - 70
-     - 505.6
-     - 500.4
-     - 523.3
-     - 22.9
+     - 74
+     - 509.4
+     - 504.2
+     - 526.8
+     - 22.6
+
+Release 1.2 adds 16 ``axi_clk`` registers on the input side (the AXI
+slave's upper half of the read data, behind ``s_axi_araddr``) and four
+``clk`` registers on the output side (the event counter's low four bits,
+which drive ``tau_data[55:52]``). Its means lie 2.4 to 7.7 ps above
+release 1.1's (``clk`` inputs at SS 756.9 ps in run clean-signoff-4),
+since the ECO keeps release 1.1's tree and the new wires near its trunk
+add coupling.
 
 Sign-off's own extraction reads the clock paths a few per cent slower.
 Its mean arrival at the ``clk`` registers, midway between the edges, is
-730.8, 581.0 and 498.6 ps at SS, TT and FF, where the flow's extraction
-gives 706.3 ps at SS and 475.3 ps at FF. Release 1.0 gave 1,046.8 ps at
-SS on the flow's extraction, so a chip tree balanced for release 1.0
-must be balanced again. The models' clock-to-output includes this delay,
-and the chip's tree must balance the regionizer's and the global
-trigger's registers against it.
+738.1, 587.3 and 504.4 ps at SS, TT and FF in release 1.2 (run
+clean-signoff-7; 730.8, 581.0 and 498.6 ps in release 1.1). Release 1.0
+gave 1,046.8 ps at SS on the flow's extraction, so a chip tree balanced
+for release 1.0 must be balanced again. The models' clock-to-output
+includes this delay, and the chip's tree must balance the regionizer's
+and the global trigger's registers against it.
 
 In scan shift both clocks run at 4.0 ns (250 MHz) with ``scan_en``
 high.

@@ -2,6 +2,115 @@
 batanghari-tau: release notes
 =================================
 
+Release 1.2
+===========
+
+Release 1.2 is the hardened block at the commit tagged ``v1.2``. It adds
+an event number to every tau word and the ``EVENT_COUNT`` register, made
+as an ECO on release 1.1's final top database. Its layouts, views and
+figures come from run clean-signoff-7, a ``make signoff`` in a new
+checkout with an empty build folder on commit 80ea983 (SIGNOFF PASS with
+27 checks in the tile and 30 in release 1.2's top, every check of the
+project's own passed), followed by ``signoff run --release`` on that
+build for the tile and release 1.2's top at commit 11413b6 (run
+release-3: SIGNOFF PASS with 28 checks in the tile and 31 in the top,
+nothing open, the record's 16 figures equal at each). The commits after 80ea983 change only documents and the
+sign-off record. ``rtl/``, ``tb/``, the constraints and the layout
+scripts are those of release 1.1; the change is in ``eco/``.
+
+Changes
+-------
+
+- Bits 55:52 of every top-level tau word carry the low four bits of the
+  event's number, counted from 0 for the first event after the end of
+  the core reset, in all 12 words of an event, empty words included. An
+  empty tau is zero in bits 51:0. The tile's tau word is unchanged
+  (interface specification, Tau output).
+- ``EVENT_COUNT`` (read-only, 0x010) gives the number of events whose
+  last word has left since the end of the core reset, and wraps after
+  2^32 - 1. The interface specification gives the cycle in which it is
+  taken. ``rst_n`` clears the count and the number; ``s_axi_aresetn``
+  alone changes neither.
+- The ECO copies the patched synthesis's cones of the changed registers
+  and ports into release 1.1's routed top: 1,449 cells added, 703
+  removed, none of release 1.1's cells moved or resized, 3,236 nets
+  routed again. Ports, pins, outline and the clock tree are those of
+  release 1.1, as the sign-off configuration's frozen table checks.
+- The tile is not touched: its GDS, LEF, timing models, netlist, SPEF
+  and SDCs are release 1.1's, byte for byte, and so are the top's LEF
+  and SDCs (integration notes, Delivered files).
+- Scan chains 11, 12 and 14 are 16, 16 and 32 flip-flops longer (5,361,
+  5,357 and 5,375). A tester pattern set made for release 1.1 must be
+  written again from release 1.2's netlist.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top 1.2
+     - Top 1.1
+   * - sign-off (runs clean-signoff-7 and clean-signoff-4)
+     - SIGNOFF PASS, 30 checks, the frozen table and the ECO's goals
+       among them
+     - SIGNOFF PASS, 29 checks
+   * - setup slack at SS, 941 ps
+     - +66.8 ps
+     - +68.3 ps
+   * - hold slack at FF
+     - +11.9 ps
+     - +11.9 ps
+   * - ``clk`` insertion delay to the port registers, SS, late edge
+       (inputs, outputs)
+     - 759.8 ps, 761.9 ps
+     - 756.9 ps, 756.2 ps
+   * - port registers from their clock's mean (bar 47.1 ps)
+     - 15.0 ps
+     - 14.8 ps
+   * - clock slew at register pins, TT (limit 60 ps)
+     - 41.7 ps (the event counter's flip-flops)
+     - 24.1 ps
+   * - hold buffers in the final netlist
+     - 6,415
+     - 6,637
+   * - power, workload at TT (clock tree)
+     - 183.9 mW (8.6 mW)
+     - 184.5 mW (8.6 mW)
+   * - static drop, worst rail (limit)
+     - 0.97% (2%)
+     - 0.97% (2%)
+   * - flat timing across the hierarchy, setup and hold
+     - +8.0 ps, +11.0 ps
+     - +8.0 ps, +11.0 ps
+   * - latency (bound), event interval
+     - 80 cycles (84), 24 cycles
+     - 80 cycles (84), 24 cycles
+   * - line and branch coverage; mutants caught, all and control
+     - 99.3% and 97.0%; 96.7% and 95%
+     - 99.3% and 97.0%; 96.7% and 95%
+
+The tile's figures are those of release 1.1. The run record *ECO of
+release 1.2 on release 1.1* has the ECO's stages, its before-and-after
+table and the run that missed the cells-added goal first.
+
+Known limitations
+-----------------
+
+The limitations of release 1.1 below still hold. In addition:
+
+- The new wires near the ``clk`` trunk add coupling to it, so the
+  insertion delay rose by 2.4 to 7.7 ps; no rule keeps ECO wires off
+  the trunk.
+- ``EVENT_COUNT``'s bits 31:16 are seen set only in the count bench,
+  which starts from a count forced near its end and sends events one at
+  a time; the wrap is also proved on the counter alone.
+- The ECO's design repair acts only on the nets that break a slew, load
+  or fanout limit (70 nets, 370 buffers), so that the added cells stay
+  within the goal; new nets near their limits are left as routed, and
+  sign-off's electrical checks pass on them.
+
 Release 1.1
 ===========
 

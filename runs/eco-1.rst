@@ -168,30 +168,33 @@ buffers, 251 from ``repair_timing`` and 98 hold buffers, with setup +61.2
 ps and hold +12.3 ps on the flow's extraction and the clock pin slew at
 TT at most 43.8 ps (the counter's flops).
 
-.. list-table:: Release 1.1 (clean-signoff-4) against the ECO (clean-signoff-6)
+.. list-table:: Release 1.1 (clean-signoff-4) against release 1.2 (clean-signoff-7)
    :header-rows: 1
 
    * - Figure
      - Release 1.1
-     - Release 1.2 ECO
+     - Release 1.2
    * - cells of release 1.1 moved, resized, removed
      - 
      - 0, 0, 703
    * - cells added, nets rerouted
      - 
-     - 1,915 (1,449 in eco-repair-5), 3,724
+     - 1,449, 3,236 (clean-signoff-6: 1,915, 3,724)
    * - setup at SS, hold at FF (sign-off)
      - +68.3 ps, +11.9 ps
-     - +60.7 ps, +11.9 ps
+     - +66.8 ps, +11.9 ps
    * - ``clk`` insertion at the port registers, SS, late (inputs, outputs)
      - 756.9 ps, 756.2 ps
-     - 760.3 ps, 762.1 ps
+     - 759.8 ps, 761.9 ps
+   * - sign-off's mean ``clk`` arrival at SS, midway between the edges
+     - 730.8 ps
+     - 738.1 ps
    * - port registers from their clock's mean, worst corner (bar 47.1 ps)
      - 14.8 ps
-     - 16.3 ps
+     - 15.0 ps
    * - clock skew, clock slew at TT
      - 102.2 ps, 24.1 ps
-     - 103.2 ps, 38.8 ps
+     - 102.9 ps, 41.7 ps
    * - top power, ``workload`` at TT (clock tree)
      - 184.5 mW (8.6 mW)
      - 183.9 mW (8.6 mW), with the patched bench's activity
@@ -200,7 +203,10 @@ TT at most 43.8 ps (the counter's flops).
      - 0.97%
    * - hold buffers in the top's final netlist
      - 6,637
-     - 6,583
+     - 6,415
+   * - cell area of the top's own cells, wire length
+     - 10,683.2 um², 691,489 um
+     - 10,782.9 um², 722,965 um
    * - coverage, mutants
      - 99.3%, 97.0%; 96.7%, 95%
      - 99.3%, 97.0%; 96.7%, 95%
@@ -221,6 +227,38 @@ rerouted, setup +66.8 ps at SS, hold +11.9 ps at FF, port registers within
 15.0 ps of their clock's mean, clock slew 41.7 ps at TT, and 183.9 mW. The
 bench patch gained the case of design review E4 while this run was going,
 so its bench and gate simulation may have read either version; both
-passed. The clean run with ``--record`` and the release run on this
-layout were not made in this session.
+passed.
+
+Release runs
+============
+
+Run clean-signoff-7 (``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in
+a new checkout with an empty build folder, commit 80ea983, 80 min) built
+the same layout as eco-signoff-4: every figure of its report equals that
+run's. The tile gave SIGNOFF PASS (27 checks) with its hand-off files
+byte for byte as release 1.1's, and release 1.2's top gave SIGNOFF PASS
+(30 checks; the record was written, not compared)::
+
+    PASS  frozen       7 of 7 items passed, 286 s
+            note: placement: frozen.except allows 703 changes
+            note: clock_tree: frozen.except allows 67 changes
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS batanghari_tau_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Every check of the project's own passed on that build: the floorplan and
+SLVT check, the reset runs, the scan shift through all 16 chains of the
+ECO's netlist (5,503 cycles), flat timing (setup +8.0 ps, hold +11.0 ps),
+the claim loop (+139.3 ps), the timing views against the layout (within
+4.0 ps), the wrap proof with its failing control, and the count bench
+(24 events, 16 reads with bits 31:16 at 0xFFFF and 9 at 0x0000). The
+figures were committed in 11413b6.
+
+Run release-3 (``signoff run -j 8 --release`` on that build at commit
+11413b6, 83 min) gave SIGNOFF PASS for the tile (28 checks) and for
+release 1.2's top (31 checks), with nothing open and the record's 16
+figures equal at each::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS batanghari_tau_eco: 31 passed; not applicable: antenna, rebuilt, faults
 

@@ -590,6 +590,36 @@ cells.
      - 0 (460 of 2,300 windows)
      - 10,783.0
      - ``eco-1.rst``
+   * - clean-signoff-7
+     - tile, commit 80ea983
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +38.5
+     - 0
+     - +10.9 (FF)
+     - 
+     - 0 (36 of 140 windows)
+     - 8,292.0
+     - ``eco-1.rst``, ``excerpts/tau_tile.signoff-8.txt``
+   * - clean-signoff-7
+     - top, release 1.2 ECO, commit 80ea983
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS with the frozen table and goals (1,449 cells added, 0 moved)
+     - +66.8
+     - 0
+     - +11.9 (FF)
+     - 
+     - 0 (460 of 2,300 windows)
+     - 10,782.9
+     - ``eco-1.rst``, ``excerpts/batanghari_tau_eco.signoff-2.txt``
+   * - release-3
+     - tile and release 1.2's top, on the build of clean-signoff-7
+     - ``signoff run --release`` at commit 11413b6, SIGNOFF PASS
+     - +38.5 and +66.8
+     - 0
+     - +10.9 and +11.9 (FF)
+     - 
+     - 
+     - 
+     - ``eco-1.rst``, ``excerpts/*.release-3.txt``
 
 The project's own checks were run on the same state: the scan shift
 simulation passes through all 16 chains of the tile (666 cycles) and of
