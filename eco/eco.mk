@@ -170,14 +170,20 @@ eco-coverage: $(ECO_DIR)/sources.done
 eco-early: $(ECO_NETLIST)
 	signoff run -j $(THREADS) signoff/$(TOP)_eco.toml --early $(ECO_NETLIST) --out $(ECO_DIR)/early
 
-# EVENT_COUNT through its upper half and the wrap, in simulation from a count
-# set near the end. ECO_COUNT_CONTROL=1 builds the saturating counter of the
-# wrap proof in place of the patched one, and that run has to fail.
+# EVENT_COUNT through its upper half, the wrap, a carry in traffic and both
+# resets, in simulation from counts set near the boundaries. A control builds
+# one bad copy of a patched file in place of the original, and its run has to
+# fail: 1 the saturating counter of the wrap proof, 2 a counter whose reset
+# clears only bits 15:0, 3 a counter that takes an event a clk cycle late,
+# 4 a top whose s_axi_aresetn also resets the merge.
 ECO_COUNT_CONTROL ?= 0
-ECO_COUNT_SWAP = $(filter 1,$(ECO_COUNT_CONTROL))
-ECO_COUNT_DIR = $(ECO_CHECKS_DIR)/count-high$(if $(ECO_COUNT_SWAP),-control)
+ECO_COUNT_SWAP = $(filter 1 2 3 4,$(ECO_COUNT_CONTROL))
+ECO_COUNT_DIR = $(ECO_CHECKS_DIR)/count-high$(if $(ECO_COUNT_SWAP),-control$(addprefix -,$(filter-out 1,$(ECO_COUNT_SWAP))))
 ECO_COUNTER := $(ECO_SRC)/rtl/top/tau_event_counter.sv
-ECO_COUNT_FILES = $(if $(ECO_COUNT_SWAP),$(patsubst $(ECO_COUNTER),$(ECO_COUNT_DIR)/tau_event_counter.sv,$(ECO_SOURCES)),$(ECO_SOURCES))
+ECO_COUNT_TOP := $(ECO_SRC)/rtl/top/$(TOP).sv
+ECO_COUNT_ORIGINAL = $(if $(filter 4,$(ECO_COUNT_SWAP)),$(ECO_COUNT_TOP),$(ECO_COUNTER))
+ECO_COUNT_COPY = $(ECO_COUNT_DIR)/$(notdir $(ECO_COUNT_ORIGINAL))
+ECO_COUNT_FILES = $(if $(ECO_COUNT_SWAP),$(patsubst $(ECO_COUNT_ORIGINAL),$(ECO_COUNT_COPY),$(ECO_SOURCES)),$(ECO_SOURCES))
 
 .PHONY: eco-count-high
 eco-count-high: $(ECO_DIR)/sources.done
@@ -185,10 +191,22 @@ eco-count-high: $(ECO_DIR)/sources.done
 	@rm -rf $(ECO_COUNT_DIR)
 	@mkdir -p $(ECO_COUNT_DIR)
 	@if [ -n '$(ECO_COUNT_SWAP)' ]; then \
-	  test -n '$(filter $(ECO_COUNTER),$(ECO_SOURCES))' \
-	    || { echo "check failed: $(ECO_COUNTER) is not in $(ECO_DESIGN)"; exit 1; }; \
-	  sed 's/^module tau_event_counter_saturating\b/module tau_event_counter/' \
-	    eco/proofs/tau_event_counter_saturating.sv > $(ECO_COUNT_DIR)/tau_event_counter.sv; \
+	  test -n '$(filter $(ECO_COUNT_ORIGINAL),$(ECO_SOURCES))' \
+	    || { echo "check failed: $(ECO_COUNT_ORIGINAL) is not in $(ECO_DESIGN)"; exit 1; }; \
+	fi
+	@case '$(ECO_COUNT_CONTROL)' in \
+	  0) ;; \
+	  1) sed 's/^module tau_event_counter_saturating\b/module tau_event_counter/' \
+	       eco/proofs/tau_event_counter_saturating.sv > $(ECO_COUNT_COPY) ;; \
+	  2) sed "s/count <= '0;/count[15:0] <= '0;/" $(ECO_COUNT_ORIGINAL) > $(ECO_COUNT_COPY) ;; \
+	  3) sed -e 's/^  logic count_clk;/&\n  logic late_done;\n\n  always_ff @(posedge clk) late_done <= event_done;/' \
+	       -e 's/(event_done)/(late_done)/' $(ECO_COUNT_ORIGINAL) > $(ECO_COUNT_COPY) ;; \
+	  4) sed 's/(merge_rst_n)/(merge_rst_n \&\& s_axi_aresetn)/' $(ECO_COUNT_ORIGINAL) > $(ECO_COUNT_COPY) ;; \
+	  *) echo "check failed: ECO_COUNT_CONTROL=$(ECO_COUNT_CONTROL) is not 0 to 4"; exit 1 ;; \
+	esac
+	@if [ -n '$(ECO_COUNT_SWAP)' ]; then \
+	  ! cmp -s $(ECO_COUNT_ORIGINAL) $(ECO_COUNT_COPY) \
+	    || { echo "check failed: control $(ECO_COUNT_CONTROL) left $(notdir $(ECO_COUNT_ORIGINAL)) unchanged"; exit 1; }; \
 	fi
 	@$(call sim_four_state,$(ECO_COUNT_DIR)/count_high.log,event_count_high_tb,$(TOP_MODELS) $(ECO_COUNT_FILES) $(ECO_SRC)/tb/event_count_high_tb.sv,) \
 	$(call judge,$(ECO_COUNT_DIR)/count_high.log,COUNT HIGH PASS)
