@@ -391,3 +391,14 @@ E13). The ``top_eco:NAME`` runs are those of the patched top bench.
      - None needed: the merge's copy of ``rst_n`` is registered in the
        same cycle as the register file's, as the specification now says.
      - ``top_eco:reset_axi`` (a read in the first cycle after each reset)
+   * - E14
+     - The interface specification said that ``tau_valid`` is low while
+       ``rst_n`` is low, but the merge takes ``rst_n`` through two
+       registers, so an event that is leaving gives up to two more words
+       after the first edge that samples ``rst_n`` low. Found after
+       release 1.2 by the count bench; releases 1.0 to 1.2 behave alike.
+     - low
+     - Interface specification (Resets) corrected to the design's
+       behaviour; the design is unchanged.
+     - ``make eco-count-high``, core reset phase (words accepted at the
+       first three edges that sample ``rst_n`` low and none later)

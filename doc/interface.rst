@@ -393,7 +393,12 @@ ingress units, count tables, scheduler, tiles and merge are emptied, and
 the status counters and ``EVENT_COUNT`` are cleared, so the next event
 sent is number 0. SRAM contents are not cleared; no
 stale word reaches a tile, since reads follow the count tables. While
-``rst_n`` is low, region words are dropped and ``tau_valid`` is low.
+``rst_n`` is low, region words are dropped. The merge takes ``rst_n``
+through two registers, so an event that is leaving when the reset comes
+gives up to two more words after the first ``clk`` edge that samples
+``rst_n`` low, with their event number, and stays incomplete.
+``tau_valid`` is low from the third such edge until the first event after
+the reset leaves.
 ``AWREADY`` and ``ARREADY`` are low from the second ``axi_clk`` cycle
 after ``rst_n`` falls until it rises. The register file performs no
 transfer from the first ``clk`` edge that samples ``rst_n`` low at the

@@ -105,7 +105,12 @@ The limitations of release 1.1 below still hold. In addition:
   the trunk.
 - ``EVENT_COUNT``'s bits 31:16 are seen set only in the count bench,
   which starts from a count forced near its end and sends events one at
-  a time; the wrap is also proved on the counter alone.
+  a time; the wrap is also proved on the counter alone. After the
+  release the count bench gained reads through carries with events in
+  flight and over both resets with the count high, and the interface
+  specification's Resets section now gives the two words that an event
+  in progress can still send after ``rst_n`` is sampled low (design
+  review E14). Neither changes the design.
 - The ECO's design repair acts only on the nets that break a slew, load
   or fanout limit (70 nets, 370 buffers), so that the added cells stay
   within the goal; new nets near their limits are left as routed, and

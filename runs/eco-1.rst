@@ -262,3 +262,43 @@ figures equal at each::
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS batanghari_tau_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
+After the release
+=================
+
+The count bench gained three phases on commits 9cf1129 and 0a1535d: two
+trains of events at the 24-cycle interval from counts of 0x7FFFFFFA and
+0x8000FFFA, with reads placed from one cycle before to two after the
+edge that samples each event's last word, ``s_axi_aresetn`` with events
+in flight, and ``rst_n`` in mid-event with the count at 0x8001000B.
+``make eco-count-high`` on the development build::
+
+    COUNT HIGH PASS: wrap 24 events and 25 reads (16 at 0xFFFF, 9 at 0x0000 in bits 31:16); carry 24 events and 52 reads (offsets -1 to 2 hit 6, 6, 6, 6 times); AXI reset 4 events and 6 reads; core reset 2 events out and 10 reads (8 at 0)
+
+Each control fails in the phase that it targets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ECO_COUNT_CONTROL``
+     - Bad copy
+     - First failure
+   * - 1
+     - saturating counter
+     - wrap phase, ``EVENT_COUNT`` after event 15: expected 00000000, got ffffffff
+   * - 2
+     - reset clears bits 15:0 only
+     - core reset phase, first read after ``rst_n``: expected 00000000, got 80010000
+   * - 3
+     - event counted a ``clk`` cycle late
+     - carry phase, read taken in the cycle that samples a last word: expected 8000fffb, got 8000fffa
+   * - 4
+     - ``s_axi_aresetn`` also resets the merge
+     - AXI reset phase, event 49: expected 12 words, got 3
+
+The core reset phase showed that an event that is leaving when ``rst_n``
+comes gives up to two more words after the first edge that samples it
+low, since the merge takes ``rst_n`` through two registers. The interface
+specification had said that ``tau_valid`` is low while ``rst_n`` is low;
+it now gives the two words (design review E14). The locked top bench
+allows eight cycles there, so it did not show the difference.
+
