@@ -1,6 +1,6 @@
-=====================================
+=======================================
 batanghari-tau: interface specification
-=====================================
+=======================================
 
 This document gives what is seen at the ports and registers of both
 hardened levels, fully enough to verify the block from. Formats of the
