@@ -218,7 +218,7 @@ CI_TOP_STEPS ?= bench-top
 CI_BENCH_STEPS ?= bench-tile
 CI_COVERAGE_STEPS ?= coverage-top coverage-tile
 CI_LAYOUT_STEPS ?= validate tile-place placed-tile layout-check-tile equiv-tile early
-CI_ECO_STEPS ?= eco-sources eco-wrap-proof eco-bench eco-coverage eco-early
+CI_ECO_STEPS ?= eco-sources eco-wrap-proof eco-count-high eco-count-controls eco-bench eco-coverage eco-early
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-lane

@@ -155,6 +155,7 @@ eco-checks: $(ECO_DIR)/sources.done
 	$(MAKE) -k $(OWN_CHECKS) $(ECO_CHECK_SETTINGS) || status=1; \
 	$(MAKE) eco-wrap-proof || status=1; \
 	$(MAKE) eco-count-high || status=1; \
+	$(MAKE) eco-count-controls || status=1; \
 	exit $$status
 
 # the ECO configuration's bench, mutants, coverage and early checks, for CI
@@ -210,3 +211,24 @@ eco-count-high: $(ECO_DIR)/sources.done
 	fi
 	@$(call sim_four_state,$(ECO_COUNT_DIR)/count_high.log,event_count_high_tb,$(TOP_MODELS) $(ECO_COUNT_FILES) $(ECO_SRC)/tb/event_count_high_tb.sv,) \
 	$(call judge,$(ECO_COUNT_DIR)/count_high.log,COUNT HIGH PASS)
+
+# each control must stop the count bench in the phase that it breaks
+ECO_COUNT_PHASES = 1:wrap 2:core.reset 3:carry 4:AXI.reset
+
+.PHONY: eco-count-controls
+eco-count-controls: $(ECO_DIR)/sources.done
+	@status=0; \
+	for entry in $(ECO_COUNT_PHASES); do \
+	  control=$${entry%%:*}; phase=$$(echo $${entry#*:} | tr . ' '); \
+	  suffix=$$([ $$control = 1 ] || echo -$$control); \
+	  log=$(ECO_CHECKS_DIR)/count-high-control$$suffix/count_high.log; \
+	  if $(MAKE) --no-print-directory eco-count-high ECO_COUNT_CONTROL=$$control > /dev/null 2>&1; then \
+	    echo "check failed: control $$control passed the count bench"; status=1; \
+	  elif grep -q "COUNT HIGH FAIL cycle [0-9]*, $$phase phase:" $$log; then \
+	    echo "control $$control: $$(grep -o 'COUNT HIGH FAIL.*' $$log | head -n 1)"; \
+	  else \
+	    echo "check failed: control $$control did not stop in the $$phase phase ($$log)"; status=1; \
+	  fi; \
+	done; \
+	[ $$status = 0 ] && echo "COUNT CONTROLS PASS: 4 of 4 controls failed in their phase"; \
+	exit $$status
