@@ -5,7 +5,7 @@ batanghari-tau: release notes
 Release 1.2
 ===========
 
-Release 1.2 is the hardened block at the commit tagged ``v1.2``. It adds
+Release 1.2 is the hardened block at commit 91cb8bc, tagged ``v1.2``. It adds
 an event number to every tau word and the ``EVENT_COUNT`` register, made
 as an ECO on release 1.1's final top database. Its layouts, views and
 figures come from run clean-signoff-7, a ``make signoff`` in a new
@@ -16,7 +16,10 @@ build for the tile and release 1.2's top at commit 11413b6 (run
 release-3: SIGNOFF PASS with 28 checks in the tile and 31 in the top,
 nothing open, the record's 16 figures equal at each). The commits after 80ea983 change only documents and the
 sign-off record. ``rtl/``, ``tb/``, the constraints and the layout
-scripts are those of release 1.1; the change is in ``eco/``.
+scripts are those of release 1.1; the change is in ``eco/``. CI passed
+on the release commit in 1,511 s (15 steps, the ECO's bench, coverage,
+mutants, wrap proof and early check among them), from an empty build
+folder and an empty home folder.
 
 Changes
 -------
