@@ -302,3 +302,10 @@ specification had said that ``tau_valid`` is low while ``rst_n`` is low;
 it now gives the two words (design review E14). The locked top bench
 allows eight cycles there, so it did not show the difference.
 
+``make eco-count-controls`` runs the four controls and fails unless each
+stops in its phase; it was seen failing with control 1 mapped to the
+carry phase and with the good counter given as a control. CI runs the
+count bench and the controls in its ECO lane, and passed on commit
+e267c25 with 17 steps in 1,435 s from an empty build folder and an empty
+home folder.
+
