@@ -117,7 +117,6 @@ $(LAYOUT_DIR)/%.v: $(LAYOUT_DIR)/%.v.stamp
 
 # the project's own checks
 -include tests/checks.mk
--include eco/eco.mk
 
 # test vectors from the reference model
 .PHONY: cases
@@ -166,6 +165,23 @@ mutant-proofs:
 	cd $(MUTANT_PROOFS) && $(call sby_control,seed_window_equiv.sby)
 	@grep -h 'DONE\|failed assertion\|successful' $(MUTANT_PROOFS)/*-*_equiv.log
 
+# The 32-bit wrap of EVENT_COUNT, which no bench run of the sign-off command
+# reaches, is proven on the counter alone by induction from any count. The
+# control is a counter that saturates, and its proof has to end in a
+# counterexample.
+WRAP_PROOF ?= $(BUILD)/wrap-proof
+
+.PHONY: wrap-proof
+wrap-proof:
+	rm -rf $(WRAP_PROOF)
+	mkdir -p $(WRAP_PROOF)
+	cp flow/mutants/event_counter_wrap.sby flow/mutants/event_counter_wrap.sv \
+		flow/mutants/tau_event_counter_saturating.sv flow/mutants/clock_gate_model.sv \
+		rtl/common/tau_clock_gate.sv rtl/top/tau_event_counter.sv $(WRAP_PROOF)
+	cd $(WRAP_PROOF) && sby -f event_counter_wrap.sby counter > counter.log
+	cd $(WRAP_PROOF) && { sby -f event_counter_wrap.sby saturating > saturating.log; test $$? -eq 2; }
+	@grep -h 'DONE\|failed assertion' $(WRAP_PROOF)/counter.log $(WRAP_PROOF)/saturating.log
+
 # sign-off: each partial run gets a folder of its own
 TILE_BENCH_CHECKS ?= lock,design,bench,mutants
 TOP_BENCH_CHECKS ?= lock,design,bench,mutants
@@ -205,20 +221,19 @@ placed-tile: $(TILE_DIR)/2_place.def
 validate:
 	signoff validate signoff/$(TILE).toml
 	signoff validate signoff/$(TOP).toml
-	signoff validate signoff/$(TOP)_eco.toml
 
 # floorplan and scan targets of the placed tile
 .PHONY: layout-check-tile
 layout-check-tile: $(TILE_DIR)/2_place.odb
 	$(PYTHON) flow/check_floorplan.py --level $(TILE) --results $(TILE_DIR) --stage 2_place
 
-# continuous integration: five lanes side by side, each in its own log, and
+# continuous integration: four lanes side by side, each in its own log, and
 # every step runs whatever failed before it
 CI_TOP_STEPS ?= bench-top
-CI_BENCH_STEPS ?= bench-tile
+CI_BENCH_STEPS ?= bench-tile wrap-proof check-event-count check-event-count-controls early-top
 CI_COVERAGE_STEPS ?= coverage-top coverage-tile
-CI_LAYOUT_STEPS ?= validate tile-place placed-tile layout-check-tile equiv-tile early
-CI_ECO_STEPS ?= eco-sources eco-wrap-proof eco-count-high eco-count-controls eco-bench eco-coverage eco-early
+CI_LAYOUT_STEPS ?= validate tile-place placed-tile layout-check-tile equiv-tile early-tile
+CI_LANES := top bench coverage layout
 CI_DIR := $(BUILD)/ci
 
 .PHONY: ci ci-lane
@@ -228,10 +243,9 @@ ci:
 	@$(MAKE) --no-print-directory ci-lane STEPS='$(CI_TOP_STEPS)' > $(CI_DIR)/top.log 2>&1 & \
 	$(MAKE) --no-print-directory ci-lane STEPS='$(CI_BENCH_STEPS)' > $(CI_DIR)/bench.log 2>&1 & \
 	$(MAKE) --no-print-directory ci-lane STEPS='$(CI_COVERAGE_STEPS)' > $(CI_DIR)/coverage.log 2>&1 & \
-	$(MAKE) --no-print-directory ci-lane STEPS='$(CI_ECO_STEPS)' > $(CI_DIR)/eco.log 2>&1 & \
 	$(MAKE) --no-print-directory ci-lane STEPS='$(CI_LAYOUT_STEPS)' > $(CI_DIR)/layout.log 2>&1; \
 	wait
-	@cat $(CI_DIR)/top.log $(CI_DIR)/bench.log $(CI_DIR)/coverage.log $(CI_DIR)/eco.log $(CI_DIR)/layout.log
+	@cat $(foreach lane,$(CI_LANES),$(CI_DIR)/$(lane).log)
 	@passed=$$(grep -c '^ci step passed' $(CI_DIR)/*.log | awk -F: '{n += $$2} END {print n}'); \
 	failed=$$(grep -c '^ci step failed' $(CI_DIR)/*.log | awk -F: '{n += $$2} END {print n}'); \
 	grep -h '^ci step failed' $(CI_DIR)/*.log || true; \
@@ -258,7 +272,7 @@ TILE_SPEF ?= $(TILE_FINAL).spef
 TOP_SPEF ?= $(TOP_FINAL).spef
 HANDOFF := $(BUILD)/handoff
 
-.PHONY: gds lef liberty netlist spef sdc handoff handoff-1.1
+.PHONY: gds lef liberty netlist spef sdc handoff
 gds: $(TILE_GDS) $(TOP_GDS)
 lef: $(TILE_DIR)/$(TILE).lef $(TOP_DIR)/$(TOP).lef
 liberty: $(TILE_VIEWS) $(TOP_VIEWS)
@@ -266,14 +280,13 @@ netlist: $(TILE_FINAL).v $(TOP_FINAL).v
 spef: $(TILE_SPEF) $(TOP_SPEF)
 sdc: $(foreach level,$(LEVELS),$(foreach mode,func shift,constraints/$(level).$(mode).sdc))
 
-# the views of each level in one folder, with their sizes and SHA-256:
-# $(call collect_views,top gds,top views,top spef,top netlist)
-define collect_views
+# the views of both levels in one folder, with their sizes and SHA-256
+handoff: gds lef liberty netlist spef sdc
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)
-	cp $(1) $(2) $(HANDOFF)
-	cp $(3) $(HANDOFF)/$(TOP).spef
-	cp $(4) $(HANDOFF)/$(TOP).v
+	cp $(TOP_GDS) $(TOP_VIEWS) $(HANDOFF)
+	cp $(TOP_SPEF) $(HANDOFF)/$(TOP).spef
+	cp $(TOP_FINAL).v $(HANDOFF)/$(TOP).v
 	cp $(foreach mode,func shift,constraints/$(TOP).$(mode).sdc) $(HANDOFF)
 	cp $(TILE_GDS) $(TILE_VIEWS) $(HANDOFF)
 	cp $(TILE_FINAL).v $(HANDOFF)/$(TILE).v
@@ -282,43 +295,29 @@ define collect_views
 	cd $(HANDOFF) && for file in $$(ls | grep -v '^MANIFEST$$'); do \
 	  printf '%s %s %s\n' "$$file" "$$(stat -c %s $$file)" "$$(sha256sum $$file | cut -c1-64)"; \
 	done > MANIFEST
-endef
 
-# release 1.2: the tile of release 1.1 and the top after the ECO
-handoff: $(TILE_GDS) $(TILE_VIEWS) $(TILE_FINAL).v $(TILE_SPEF) $(ECO_GDS) $(ECO_VIEWS) $(ECO_FINAL).v sdc
-	$(call collect_views,$(ECO_GDS),$(ECO_VIEWS),$(ECO_FINAL).spef,$(ECO_FINAL).v)
-
-handoff-1.1: gds lef liberty netlist spef sdc
-	$(call collect_views,$(TOP_GDS),$(TOP_VIEWS),$(TOP_SPEF),$(TOP_FINAL).v)
-
-# full sign-off from a clean checkout: release 1.1's levels are built, the
-# ECO is applied to its top, and the tile and release 1.2's top are signed
-# off. SIGNOFF_FLAGS=--release applies the release bars, and --record
+# full sign-off from a clean checkout: both levels are built and laid out,
+# their views collected, and each is signed off; the project's own checks
+# follow. SIGNOFF_FLAGS=--release applies the release bars, and --record
 # writes runs/signoff.csv
 SIGNOFF_FLAGS ?=
-OWN_CHECKS ?= layout-check check-reset-x check-reset-random check-scan check-flat-timing check-claim-loop check-views
+OWN_CHECKS ?= layout-check check-reset-x check-reset-random check-scan check-flat-timing check-claim-loop \
+	check-views wrap-proof check-event-count check-event-count-controls
 
-.PHONY: signoff signoff-1.1
+.PHONY: signoff own-checks
 # every level and check runs, whatever failed before it
 signoff:
 	$(MAKE) synth
 	$(MAKE) handoff
-	$(MAKE) layout-images doc/images/$(TOP)_eco.png
-	$(MAKE) eco-frozen
-	@status=0; \
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/$(TILE).toml || status=1; \
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/$(TOP)_eco.toml || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
-	exit $$status
-
-# release 1.1's top, as it was signed off
-signoff-1.1:
-	$(MAKE) synth
-	$(MAKE) handoff-1.1
 	$(MAKE) layout-images
 	@status=0; \
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/$(TILE).toml || status=1; \
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/$(TOP).toml || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@status=0; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	$(MAKE) report-paths || status=1; \
 	exit $$status

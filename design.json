@@ -24,6 +24,7 @@
     "rtl/top/tau_apply_control.sv",
     "rtl/top/tau_axi_slave.sv",
     "rtl/top/tau_count_table.sv",
+    "rtl/top/tau_event_counter.sv",
     "rtl/top/tau_feeder.sv",
     "rtl/top/tau_ingress.sv",
     "rtl/top/tau_merge.sv",
@@ -70,7 +71,7 @@
     "data": [
       "tests/cases/top"
     ],
-    "seconds": 12,
+    "seconds": 16,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -438,6 +438,11 @@ def global_tau(word, tile):
         | ((word >> 36) & 1) << 37 | ((word >> 37) & 0x3FFF) << 38
 
 
+def numbered(word, number):
+    """A top tau word with the event number in bits 55:52, empty words included."""
+    return word | (number & 0xF) << 52
+
+
 def merge_taus(tile_words):
     entries = [(tile, position, word)
                for tile, words in enumerate(tile_words) for position, word in enumerate(words)]
@@ -452,6 +457,7 @@ ADDRESS_ID = 0x000
 ADDRESS_CONTROL = 0x004
 ADDRESS_STATUS = 0x008
 ADDRESS_BORDER = 0x00C
+ADDRESS_EVENT_COUNT = 0x010
 ADDRESS_TILE = 0x100
 ADDRESS_CUT_EVENTS = 0x200
 ADDRESS_CUT_CANDIDATES = 0x220
@@ -464,12 +470,15 @@ class RegisterFile:
         self.tile = TileConfig()
         self.cut_events = [0] * REGIONS
         self.cut_candidates = [0] * REGIONS
+        self.event_count = 0
 
     def read(self, address):
         if address == ADDRESS_ID:
             return ID_VALUE
         if address == ADDRESS_BORDER:
             return self.border_window
+        if address == ADDRESS_EVENT_COUNT:
+            return self.event_count
         if ADDRESS_TILE <= address < ADDRESS_TILE + 256 and address % 4 == 0:
             return self.tile.read((address - ADDRESS_TILE) // 4)
         if ADDRESS_CUT_EVENTS <= address < ADDRESS_CUT_EVENTS + 32 and address % 4 == 0:
@@ -500,6 +509,12 @@ class RegisterFile:
     def count_cut_candidates(self, region, count):
         self.cut_candidates[region] = sat(self.cut_candidates[region] + count, 16)
 
+    def count_event(self):
+        """The number of the event being sent, and EVENT_COUNT one on."""
+        number = self.event_count & 0xF
+        self.event_count = (self.event_count + 1) & 0xFFFFFFFF
+        return number
+
 
 # top
 
@@ -511,6 +526,7 @@ class EventResult:
     frames: list
     tiles: list
     words: list
+    number: int = 0
 
 
 class TopModel:
@@ -526,7 +542,8 @@ class TopModel:
         """rst_n: the state after the reset. It clears each ingress's framing, so the
         first word that word() takes afterwards starts a region-event, whatever the
         stream sent before or during the reset. Words sent while rst_n is low are
-        dropped and are not passed to word()."""
+        dropped and are not passed to word(). EVENT_COUNT is cleared, so the next
+        event is number 0."""
         self.registers = RegisterFile()
         self.border = BORDER_DEFAULT
         self.config = TileConfig()
@@ -581,8 +598,10 @@ class TopModel:
                 self.srams[r].mark_empty(slot)
         frames = tile_frames(sequences, self.border)
         tiles = [run_tile(frame, self.config, self.num_strips) for frame in frames]
-        words = merge_taus([tile.words for tile in tiles])
-        self.results.append(EventResult(k, self.event_time.pop(k), sequences, frames, tiles, words))
+        number = self.registers.count_event()
+        words = [numbered(word, number) for word in merge_taus([tile.words for tile in tiles])]
+        self.results.append(EventResult(k, self.event_time.pop(k), sequences, frames, tiles, words,
+                                        number))
 
 
 def split_events(words):

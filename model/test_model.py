@@ -5,8 +5,8 @@ import unittest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from tau_model import (  # noqa: E402
-    CHARGED, NEUTRAL, PHOTON, REGIONS, RegionSram, RegisterFile, TileConfig, TopModel, distance,
-    encode_candidate, global_tau, mass_term, merge_taus, run_tile)
+    ADDRESS_EVENT_COUNT, CHARGED, NEUTRAL, PHOTON, REGIONS, RegionSram, RegisterFile, TileConfig,
+    TopModel, distance, encode_candidate, global_tau, mass_term, merge_taus, run_tile)
 
 
 def frame(own=(), west=(), east=()):
@@ -107,6 +107,40 @@ class Top(unittest.TestCase):
         self.assertEqual([result.index for result in model.results], [0])
         self.assertEqual(model.results[0].words[0], global_tau(run_tile(frame([seed])).words[0], 3))
         self.assertEqual(model.results[0].words[1:], [0] * 11)
+
+    def test_event_number(self):
+        model = TopModel()
+        seed = encode_candidate(160, 0, 0, CHARGED)
+        for k in range(18):
+            for region in range(REGIONS):
+                model.word(region, 1, seed if region == 5 and k % 2 else 0)
+        self.assertEqual([result.number for result in model.results], list(range(16)) + [0, 1])
+        for result in model.results:
+            for word in result.words:
+                self.assertEqual(word >> 52, result.number)
+        self.assertEqual(model.results[0].words, [0] * 12)
+        self.assertEqual(model.results[17].words[0],
+                         global_tau(run_tile(frame([seed])).words[0], 5) | 1 << 52)
+        self.assertEqual(model.results[17].words[1:], [1 << 52] * 11)
+        self.assertEqual(model.read(ADDRESS_EVENT_COUNT), 18)
+
+        # read-only, and cleared by rst_n alone
+        model.write(ADDRESS_EVENT_COUNT, 0xFFFFFFFF)
+        self.assertEqual(model.read(ADDRESS_EVENT_COUNT), 18)
+        model.reset()
+        self.assertEqual(model.read(ADDRESS_EVENT_COUNT), 0)
+        for region in range(REGIONS):
+            model.word(region, 1, 0)
+        self.assertEqual(model.results[-1].number, 0)
+
+    def test_event_count_wraps(self):
+        model = TopModel()
+        model.registers.event_count = 0xFFFFFFFE
+        for _ in range(3):
+            for region in range(REGIONS):
+                model.word(region, 1, 0)
+        self.assertEqual([result.number for result in model.results], [14, 15, 0])
+        self.assertEqual(model.read(ADDRESS_EVENT_COUNT), 1)
 
     def test_wstrb(self):
         registers = RegisterFile()

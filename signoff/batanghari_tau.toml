@@ -1,4 +1,4 @@
-include = "signoff/batanghari_tau.limits.toml"
+include = ["signoff/batanghari_tau.limits.toml", "signoff/batanghari_tau.goals.toml"]
 design = "design.json"
 
 # axi_clk is divided from clk outside the block and rises with every second
@@ -54,10 +54,10 @@ reason = "every register is at most 16 bits wide and word aligned, so address bi
 
 [[allow]]
 what = "constant_output"
-names = ["s_axi_rdata[17]", "s_axi_rdata[18]", "s_axi_rdata[19]", "s_axi_rdata[20]", "s_axi_rdata[21]", "s_axi_rdata[23]", "s_axi_rdata[24]", "s_axi_rdata[25]", "s_axi_rdata[27]", "s_axi_rdata[29]", "s_axi_rdata[31]", "s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "no register has a one in these read data bits, and the only responses are OKAY and SLVERR, whose bit 0 is 0"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the only responses are OKAY and SLVERR, whose bit 0 is 0"
 
 [[allow]]
 what = "constant_output"
-names = ["tau_data[52]", "tau_data[53]", "tau_data[54]", "tau_data[55]", "tau_data[56]", "tau_data[57]", "tau_data[58]", "tau_data[59]", "tau_data[60]", "tau_data[61]", "tau_data[62]", "tau_data[63]"]
-reason = "bits 63:52 of a tau word are zero, as the specification's tau word says"
+names = ["tau_data[56]", "tau_data[57]", "tau_data[58]", "tau_data[59]", "tau_data[60]", "tau_data[61]", "tau_data[62]", "tau_data[63]"]
+reason = "bits 63:56 of a tau word are zero, as the specification's tau word says"

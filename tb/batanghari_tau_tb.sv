@@ -21,6 +21,10 @@ module batanghari_tau_tb;
   localparam int APPLY_POLLS     = 400;
   localparam int WATCHDOG_MARGIN = 60000;
   localparam int MERGE_CASES     = 8;
+  localparam int APPLY_QUIET     = 24;
+  localparam int COUNT_RING      = 1024;
+  localparam int PLACED_OFFSETS  = 6;
+  localparam int PLACE_ATTEMPTS  = 40;
 
   // design timing behind the merge buffer figure: rst_n reaches the merge
   // through two registers, the tiles' four words enter the buffers one a cycle
@@ -50,6 +54,7 @@ module batanghari_tau_tb;
   localparam logic [11:0] ADDR_CONTROL  = 12'h004;
   localparam logic [11:0] ADDR_STATUS   = 12'h008;
   localparam logic [11:0] ADDR_BORDER   = 12'h00c;
+  localparam logic [11:0] ADDR_EVENT_COUNT = 12'h010;
   localparam logic [11:0] ADDR_TILE     = 12'h100;
   localparam logic [11:0] ADDR_CUT_EVENTS     = 12'h200;
   localparam logic [11:0] ADDR_CUT_CANDIDATES = 12'h220;
@@ -160,6 +165,7 @@ module batanghari_tau_tb;
     int          address_delay;
     int          data_delay;
     logic        compare;
+    logic        from_count;
     logic        retry;
     logic [11:0] address;
     logic [31:0] data;
@@ -240,6 +246,7 @@ module batanghari_tau_tb;
   logic [1:0]   result_read_resp [RESULT_RING];
   bit           result_abandoned [RESULT_RING];
   int           result_handshake [RESULT_RING];
+  int           result_read_handshake [RESULT_RING];
   int           result_start     [RESULT_RING];
   int           result_response  [RESULT_RING];
   int           result_first_valid [RESULT_RING];
@@ -274,6 +281,12 @@ module batanghari_tau_tb;
   logic [1:0]   held_bresp;
   logic [1:0]   held_rresp;
   logic [31:0]  held_rdata;
+
+  // events out since rst_n, as EVENT_COUNT counts them, for each clk edge
+  int           events_out;
+  int           count_at    [COUNT_RING];
+  int           count_cycle [COUNT_RING];
+  int           count_reads;
 
   // directed traffic
   int           traffic_phase;
@@ -493,7 +506,17 @@ module batanghari_tau_tb;
       fail($sformatf("SLVERR read of 0x%03h returned data %08h, not 0", request.address, data));
   endtask
 
+  // EVENT_COUNT for a read taken at the axi_clk edge of this cycle: the events
+  // whose last word was sampled at that edge or before
+  task automatic count_at_take(input int take, output int count);
+    if (take < 0 || count_cycle[take % COUNT_RING] != take)
+      fail($sformatf("no count of events out for cycle %0d", take));
+    count = count_at[take % COUNT_RING];
+  endtask
+
   task automatic run_request(input axi_request_t request, output bit abandoned);
+    logic [31:0] expected_data;
+    int count;
     bit want_write;
     bit want_read;
     bit write_taken;
@@ -513,6 +536,7 @@ module batanghari_tau_tb;
     index = request.id % RESULT_RING;
     result_start[index] = cycle;
     result_handshake[index] = -1;
+    result_read_handshake[index] = -1;
     result_response[index] = -1;
     result_first_valid[index] = -1;
     handshake = -1;
@@ -573,6 +597,7 @@ module batanghari_tau_tb;
     drive_axi_idle();
     result_abandoned[index] = abandoned;
     result_handshake[index] = want_write ? handshake : read_handshake;
+    result_read_handshake[index] = read_handshake;
     if (request.kind == KIND_READ) begin
       result_resp[index] = result_read_resp[index];
       result_data[index] = result_read_data[index];
@@ -580,12 +605,19 @@ module batanghari_tau_tb;
       result_data[index] = result_read_data[index];
     end
 
+    expected_data = request.data;
+    if (!abandoned && request.compare && request.from_count) begin
+      count_at_take(result_handshake[index], count);
+      expected_data = 32'(count);
+      count_reads++;
+    end
     if (!abandoned && request.compare) begin
       if (result_resp[index] !== RESP_OKAY) begin
         skipped_compares++;
-      end else if ((result_data[index] & request.mask) !== (request.data & request.mask)) begin
-        fail($sformatf("read of 0x%03h (stimulus line %0d): expected %08h, got %08h, mask %08h",
-                       request.address, request.line, request.data, result_data[index], request.mask));
+      end else if ((result_data[index] & request.mask) !== (expected_data & request.mask)) begin
+        fail($sformatf("read of 0x%03h (stimulus line %0d, taken in cycle %0d): expected %08h, got %08h, mask %08h",
+                       request.address, request.line, result_handshake[index], expected_data,
+                       result_data[index], request.mask));
       end
     end
   endtask
@@ -723,6 +755,7 @@ module batanghari_tau_tb;
     if (rst_n === 1'b0 && cycle - core_reset_fall >= RESET_SETTLE) begin
       checking = 1'b1;
       burst_position = 0;
+      events_out = 0;
       if (tau_valid !== 1'b0) fail("tau_valid high during rst_n");
     end else if (checking) begin
       if (tau_valid === 1'b1) begin
@@ -741,9 +774,13 @@ module batanghari_tau_tb;
                            seen_count, seen_count / TAU_WORDS, seen_count % TAU_WORDS,
                            expected[seen_count], tau_data));
         end
+        if (tau_data[55:52] !== 4'(events_out))
+          fail($sformatf("tau word %0d (word %0d of the event) has number %0d, expected %0d after %0d events since rst_n",
+                         seen_count, burst_position, tau_data[55:52], 4'(events_out), events_out));
         if (tau_last !== (burst_position == TAU_WORDS - 1))
           fail($sformatf("tau_last %b on word %0d of the event", tau_last, burst_position));
-        if (expect_empty && tau_data !== 64'h0)
+        if (tau_last === 1'b1) events_out++;
+        if (expect_empty && {tau_data[63:56], tau_data[51:0]} !== 60'h0)
           fail($sformatf("tau word %0d of an empty event is %016h", burst_position, tau_data));
         seen_count++;
         burst_position = (burst_position + 1) % TAU_WORDS;
@@ -783,6 +820,8 @@ module batanghari_tau_tb;
         fail($sformatf("tau_valid fell after %0d words of an event", burst_position));
       end
     end
+    count_at[cycle % COUNT_RING] = events_out;
+    count_cycle[cycle % COUNT_RING] = cycle;
   end
 
   // an interval counts only while events queue, that is when the later
@@ -845,6 +884,7 @@ module batanghari_tau_tb;
           request.line = line;
           request.not_before = cycle + 1;
           request.compare = word[543:540] == OP_AXI_READ;
+          request.from_count = word[543:540] == OP_AXI_READ && word[96];
           request.retry = 1'b1;
           request.address = word[43:32];
           request.data = word[31:0];
@@ -1060,7 +1100,7 @@ module batanghari_tau_tb;
     fall = start + offset;
     handshake = result_handshake[index];
     error = result_resp[index] === RESP_SLVERR;
-    channel = kind == "read" ? 1 : 0;
+    channel = kind == "write" || kind == "apply" ? 0 : 1;
 
     // exactly one transfer and one response, and none later
     repeat (40) tick();
@@ -1108,6 +1148,109 @@ module batanghari_tau_tb;
         sweep_fail($sformatf("no rst_n in the %s sweep fell %0d cycles after the take", kind, cycles));
   endtask
 
+  // EVENT_COUNT must equal the testbench's count at the take, and the value
+  // given unless that is negative
+  task automatic expect_count(input int value, input string context_text, output int count);
+    int id;
+    int index;
+    id = axi_submit(KIND_READ, ADDR_EVENT_COUNT, '0, '0, 0);
+    finish_request(id);
+    index = id % RESULT_RING;
+    check_count(index, value, context_text, count);
+  endtask
+
+  task automatic check_count(input int index, input int value, input string context_text, output int count);
+    count_at_take(result_handshake[index], count);
+    count_reads++;
+    if (value >= 0 && count != value)
+      fail($sformatf("%s: %0d events out when EVENT_COUNT was taken, the sequence needs %0d",
+                     context_text, count, value));
+    if (result_resp[index] !== RESP_OKAY || result_data[index] !== 32'(count))
+      fail($sformatf("%s: EVENT_COUNT taken in cycle %0d gave %08h response %b, expected %08h OKAY",
+                     context_text, result_handshake[index], result_data[index], result_resp[index], count));
+  endtask
+
+  task automatic wait_events_out(input int count);
+    int waited;
+    waited = 0;
+    while (events_out < count || rst_n !== 1'b1) begin
+      tick();
+      waited++;
+      if (waited > 4 * DRAIN_CYCLES) fail($sformatf("fewer than %0d events out after %0d cycles", count, waited));
+    end
+  endtask
+
+  // An EVENT_COUNT read whose address is taken a given number of cycles
+  // before the edge that samples an event's last word, from -2 (after it)
+  // to 3. The bench sends an empty event, waits for its first word, and
+  // places the read from the measured take. Only offsets of the parity of
+  // the axi_clk edges fit each event, so the input alternates by a cycle.
+  task automatic place_count_reads();
+    bit   placed [PLACED_OFFSETS];
+    int   take;
+    int   answer;
+    int   first_word;
+    int   events_earlier;
+    int   last_word;
+    int   offset;
+    int   target;
+    int   id;
+    int   index;
+    int   count;
+    int   parity;
+    int   done;
+    bit   found;
+    logic [543:0] word;
+
+    time_transfer(KIND_READ, ADDR_EVENT_COUNT, '0, take, answer);
+    if (take % 2 != 0) fail($sformatf("EVENT_COUNT read taken %0d cycles after its request", take));
+    align_axi();
+    parity = cycle % 2;
+    placed = '{default: 1'b0};
+    word = '0;
+    word[543:540] = OP_CYCLE;
+    for (int r = 0; r < REGIONS; r++) word[66*r +: 66] = {1'b1, 1'b1, 64'h0};
+
+    done = 0;
+    for (int attempt = 0; attempt < PLACE_ATTEMPTS && done < PLACED_OFFSETS; attempt++) begin
+      repeat (2 * EVENT_CYCLES + attempt % 2) step_idle();
+      first_word = previous_first;
+      step_cycle(word);
+      while (previous_first == first_word) begin
+        step_idle();
+        if (cycle - first_word > 4 * DRAIN_CYCLES) fail("no tau word for an empty event");
+      end
+      last_word = previous_first + TAU_WORDS - 1;
+      found = 1'b0;
+      for (int k = 0; k < PLACED_OFFSETS && !found; k++)
+        if (!placed[k] && (last_word - (k - 2) - parity) % 2 == 0 && last_word - (k - 2) - take > cycle) begin
+          offset = k - 2;
+          found = 1'b1;
+        end
+      if (!found) begin
+        repeat (TAU_WORDS) step_idle();
+        continue;
+      end
+
+      target = last_word - offset;
+      events_earlier = events_out;
+      id = axi_submit(KIND_READ, ADDR_EVENT_COUNT, '0, '0, target - take);
+      finish_request(id);
+      index = id % RESULT_RING;
+      if (result_handshake[index] != target)
+        fail($sformatf("EVENT_COUNT read meant for cycle %0d taken in cycle %0d", target, result_handshake[index]));
+      check_count(index, offset <= 0 ? events_earlier + 1 : events_earlier,
+                  $sformatf("EVENT_COUNT taken in cycle %0d, the last word sampled in cycle %0d", target, last_word),
+                  count);
+      $display("EVENT_COUNT taken in cycle %0d, the last word of event %0d sampled in cycle %0d: %0d",
+               target, events_earlier, last_word, result_data[index]);
+      placed[offset + 2] = 1'b1;
+      done++;
+    end
+    for (int k = 0; k < PLACED_OFFSETS; k++)
+      if (!placed[k]) fail($sformatf("no EVENT_COUNT read was placed %0d cycles before an event's last word", k - 2));
+  endtask
+
   task automatic run_directed();
     int first;
     int id;
@@ -1118,6 +1261,9 @@ module batanghari_tau_tb;
     logic [31:0] after;
     int take;
     int answer;
+    int count;
+    int read_take;
+    int write_take;
     axi_request_t request;
     axi_reset_t reset;
 
@@ -1128,6 +1274,13 @@ module batanghari_tau_tb;
     expect_read(ADDR_STATUS, 32'h0, "status after reset");
     expect_read(ADDR_BORDER, BORDER_RESET, "border window after reset");
     expect_read(ADDR_TILE + 12'h00c, 32'd529, "signal_cone2 after reset");
+
+    // EVENT_COUNT in traffic, read-only
+    wait_events_out(2);
+    expect_count(-1, "EVENT_COUNT in traffic", count);
+    write_register(ADDR_EVENT_COUNT, 32'hffff_ffff);
+    expect_count(-1, "EVENT_COUNT after a write", count);
+    if (count < 2) fail("EVENT_COUNT after a write: the count went back");
     write_register(ADDR_BORDER, 32'h0000_0033);
     expect_read(ADDR_BORDER, 32'h0000_0033, "border window read-back");
 
@@ -1206,6 +1359,37 @@ module batanghari_tau_tb;
     wait_apply_idle("second apply");
     expect_read(ADDR_BORDER, 32'h0000_002a, "border window after the applies");
 
+    // a write and a read together during an apply
+    // The apply ends only once the merge is empty, so no tau word may leave
+    // after the held write is taken. An event started after the apply needs
+    // far more than APPLY_QUIET cycles to reach the port.
+    write_register(ADDR_CONTROL, 32'h0000_0001);
+    expect_read(ADDR_STATUS, 32'h1, "status before a write and a read during an apply");
+    id = axi_submit(KIND_PAIR, ADDR_BORDER, 32'h0000_002b, 4'hf, 0);
+    finish_request(id);
+    index = id % RESULT_RING;
+    read_take = result_read_handshake[index];
+    write_take = result_handshake[index];
+    if (write_take <= read_take)
+      fail($sformatf("write during an apply taken in cycle %0d, the read presented with it in cycle %0d",
+                     write_take, read_take));
+    if (result_read_resp[index] !== RESP_OKAY || result_read_data[index] !== 32'h0000_002a)
+      fail($sformatf("read beside a write during an apply returned %08h response %b, expected the old value 0000002a OKAY",
+                     result_read_data[index], result_read_resp[index]));
+    if (result_resp[index] !== RESP_OKAY)
+      fail($sformatf("write held by an apply answered %b", result_resp[index]));
+    while (cycle < write_take + APPLY_QUIET) tick();
+    if (previous_last <= read_take)
+      fail($sformatf("no tau word left between the read in cycle %0d and the write in cycle %0d, so the hold is not shown",
+                     read_take, write_take));
+    if (previous_first >= write_take || previous_last >= write_take)
+      fail($sformatf("tau word in cycle %0d after the write held by an apply was taken in cycle %0d",
+                     previous_last >= write_take ? previous_last : previous_first, write_take));
+    $display("during an apply the read is taken in cycle %0d, the last tau word leaves in cycle %0d and the write is taken in cycle %0d",
+             read_take, previous_last, write_take);
+    expect_read(ADDR_STATUS, 32'h0, "status after a write held by an apply");
+    expect_read(ADDR_BORDER, 32'h0000_002b, "border window after a write held by an apply");
+
     // first access after rst_n ends, on both clk phases
     for (int phase = 0; phase < 2; phase++) begin
       align_axi();
@@ -1245,6 +1429,43 @@ module batanghari_tau_tb;
       fail("write taken while rst_n was low after both resets");
     expect_read(ADDR_BORDER, 32'h0000_0066, "write held over both resets");
     expect_read(ADDR_TILE + 12'h004, 32'd12, "strip_deta after both resets");
+
+    // EVENT_COUNT as the first access after rst_n, on both clk phases, after
+    // events went out
+    for (int phase = 0; phase < 2; phase++) begin
+      wait_events_out(2);
+      align_axi();
+      fall = cycle + 1 + phase;
+      schedule_core_reset(fall, CORE_RESET_MIN);
+      id = axi_submit(KIND_READ, ADDR_EVENT_COUNT, '0, '0, fall + CORE_RESET_MIN);
+      finish_request(id);
+      check_count(id % RESULT_RING, 0, "first EVENT_COUNT read after rst_n ends", count);
+    end
+
+    // s_axi_aresetn alone keeps the count
+    wait_events_out(2);
+    align_axi();
+    reset.not_before = cycle + 1;
+    reset.length = AXI_RESET_MIN;
+    axi_reset_queue.push_back(reset);
+    id = axi_submit(KIND_READ, ADDR_EVENT_COUNT, '0, '0, 0);
+    finish_request(id);
+    check_count(id % RESULT_RING, -1, "first EVENT_COUNT read after s_axi_aresetn ends", count);
+    if (count < 2) fail("EVENT_COUNT cleared by s_axi_aresetn");
+
+    // both resets together clear it
+    wait_events_out(2);
+    align_axi();
+    fall = cycle + 2;
+    schedule_core_reset(fall, CORE_RESET_MIN);
+    reset.not_before = fall;
+    reset.length = AXI_RESET_MIN;
+    axi_reset_queue.push_back(reset);
+    id = axi_submit(KIND_READ, ADDR_EVENT_COUNT, '0, '0, fall + 1);
+    finish_request(id);
+    if (result_handshake[id % RESULT_RING] < fall + CORE_RESET_MIN)
+      fail("EVENT_COUNT read taken while rst_n was low after both resets");
+    check_count(id % RESULT_RING, 0, "first EVENT_COUNT read after both resets", count);
 
     // length of a plain write
     align_axi();
@@ -1304,6 +1525,35 @@ module batanghari_tau_tb;
       expect_read(ADDR_BORDER, BORDER_RESET, $sformatf("border window after rst_n at offset %0d", offset));
     end
     end_sweep("read", take, answer);
+
+    // rst_n falling in each cycle of an EVENT_COUNT read, with events out
+    // before it
+    time_transfer(KIND_READ, ADDR_EVENT_COUNT, '0, take, answer);
+    begin_sweep();
+    for (int offset = sweep_low(take); offset <= sweep_high(answer); offset++) begin
+      wait_events_out(2);
+      align_axi();
+      start = cycle + 4;
+      count_transfers();
+      id = axi_submit(KIND_READ, ADDR_EVENT_COUNT, '0, '0, start);
+      schedule_core_reset(start + offset, CORE_RESET_MIN);
+      finish_request(id);
+      wait_core_reset_done();
+      index = id % RESULT_RING;
+      judge_sweep("count read", offset, start, take, index);
+      report_sweep("count read", offset, start, index, "data", result_data[index]);
+      if (result_resp[index] === RESP_OKAY) begin
+        count_at_take(result_handshake[index], count);
+        count_reads++;
+        if (result_data[index] !== 32'(count))
+          sweep_fail($sformatf("EVENT_COUNT read at offset %0d taken in cycle %0d returned %08h, %0d events out then",
+                               offset, result_handshake[index], result_data[index], count));
+        if (result_handshake[index] < start + offset && count < 2)
+          sweep_fail($sformatf("EVENT_COUNT read before rst_n at offset %0d found %0d events out", offset, count));
+      end
+      expect_count(0, $sformatf("EVENT_COUNT after rst_n at offset %0d", offset), count);
+    end
+    end_sweep("count read", take, answer);
 
     // rst_n falling in each cycle of an apply request
     time_transfer(KIND_WRITE, ADDR_CONTROL, 32'h1, take, answer);
@@ -1404,6 +1654,7 @@ module batanghari_tau_tb;
       expect_read(ADDR_CUT_CANDIDATES + 12'(4 * r), 32'h0, "candidates cut after rst_n");
     end
     expect_read(ADDR_STATUS, 32'h0, "status at the end");
+    place_count_reads();
     repeat (DRAIN_CYCLES) step_idle();
     if (sweep_failures != 0)
       fail($sformatf("%s (%0d rules broken in the rst_n sweeps)", sweep_first_failure, sweep_failures));
@@ -1469,9 +1720,12 @@ module batanghari_tau_tb;
   task automatic run_cut_regions();
     int events;
     int ahead;
+    int first;
+    int count;
     events = 0;
     for (int region = 0; region < REGIONS; region++) begin
       ahead = 24 + region;
+      first = events;
       for (int k = 0; k < ahead + 20; k++) begin
         for (int w = 0; w < TAU_WORDS; w++) expected[events * TAU_WORDS + w] = '0;
         if (k < 16 || k >= ahead) expected[events * TAU_WORDS] = centre_tau(region);
@@ -1482,6 +1736,10 @@ module batanghari_tau_tb;
         expected[events * TAU_WORDS] = strip_tau(region, photons);
         events++;
       end
+
+      // numbered from 0 after the reset that ends each region's turn
+      for (int k = first; k < events; k++)
+        for (int w = 0; w < TAU_WORDS; w++) expected[k * TAU_WORDS + w][55:52] = 4'(k - first);
     end
     expected_count = events * TAU_WORDS;
 
@@ -1497,6 +1755,7 @@ module batanghari_tau_tb;
                     $sformatf("events cut with region %0d ahead", region));
         expect_read(ADDR_CUT_CANDIDATES + 12'(4 * r), 32'd0, "candidates cut");
       end
+      expect_count(ahead + 26, $sformatf("events out with region %0d ahead", region), count);
       schedule_core_reset(cycle + 1, CORE_RESET_MIN);
       repeat (CORE_RESET_MIN + 4) step_idle();
     end
@@ -1552,6 +1811,9 @@ module batanghari_tau_tb;
     last_input = -1;
     previous_first = -1;
     merge_cases = 0;
+    events_out = 0;
+    count_reads = 0;
+    for (int i = 0; i < COUNT_RING; i++) count_cycle[i] = -1;
     sweep_failures = 0;
     last_disturbance = 0;
     core_reset_fall = 0;
@@ -1628,6 +1890,8 @@ module batanghari_tau_tb;
         $display("FIGURE block_latency_cycles %0d", max_latency);
       if (skipped_compares != 0)
         $display("%0d register reads answered SLVERR over a reset and were not compared", skipped_compares);
+      if (count_reads != 0)
+        $display("EVENT_COUNT reads checked against the events out at their take: %0d", count_reads);
       if (directed)
         $display("a write takes %0d cycles, %0d transfers cut by rst_n answered SLVERR",
                  transfer_cycles, error_responses);

@@ -218,3 +218,64 @@ $(VIEW_SESSIONS):
 	    SDC=$(VIEW_SDC.$(call view_level,$@)))) \
 	$(PNR) flow/view_timing.tcl > $(call view_session,$@)/$(call view_source,$@).log 2>&1 \
 	$(call judge,$(call view_session,$@)/$(call view_source,$@).log,VIEW TIMING DONE)
+
+# EVENT_COUNT through its upper half, the wrap, a carry in traffic and both
+# resets, in simulation from counts set near the boundaries. A control builds
+# one bad copy of a design file in place of the original, and its run has to
+# fail: 1 the saturating counter of the wrap proof, 2 a counter whose reset
+# clears only bits 15:0, 3 a counter that takes an event a clk cycle late,
+# 4 a top whose s_axi_aresetn also resets the merge.
+COUNT_CONTROL ?= 0
+COUNT_SWAP = $(filter 1 2 3 4,$(COUNT_CONTROL))
+COUNT_DIR = $(CHECKS_DIR)/event-count$(if $(COUNT_SWAP),-control$(addprefix -,$(filter-out 1,$(COUNT_SWAP))))
+COUNTER := rtl/top/tau_event_counter.sv
+COUNT_TOP := rtl/top/$(TOP).sv
+COUNT_ORIGINAL = $(if $(filter 4,$(COUNT_SWAP)),$(COUNT_TOP),$(COUNTER))
+COUNT_COPY = $(COUNT_DIR)/$(notdir $(COUNT_ORIGINAL))
+COUNT_FILES = $(if $(COUNT_SWAP),$(patsubst $(COUNT_ORIGINAL),$(COUNT_COPY),$(CHECK_TOP_FILES)),$(CHECK_TOP_FILES))
+
+.PHONY: check-event-count check-event-count-controls
+check-event-count:
+	$(call need_sources,$(CHECK_TOP_FILES),$(TOP))
+	@rm -rf $(COUNT_DIR)
+	@mkdir -p $(COUNT_DIR)
+	@if [ -n '$(COUNT_SWAP)' ]; then \
+	  test -n '$(filter $(COUNT_ORIGINAL),$(CHECK_TOP_FILES))' \
+	    || { echo "check failed: $(COUNT_ORIGINAL) is not in $(TOP_DESIGN)"; exit 1; }; \
+	fi
+	@case '$(COUNT_CONTROL)' in \
+	  0) ;; \
+	  1) sed 's/^module tau_event_counter_saturating\b/module tau_event_counter/' \
+	       flow/mutants/tau_event_counter_saturating.sv > $(COUNT_COPY) ;; \
+	  2) sed "s/count <= '0;/count[15:0] <= '0;/" $(COUNT_ORIGINAL) > $(COUNT_COPY) ;; \
+	  3) sed -e 's/^  logic count_clk;/&\n  logic late_done;\n\n  always_ff @(posedge clk) late_done <= event_done;/' \
+	       -e 's/(event_done)/(late_done)/' $(COUNT_ORIGINAL) > $(COUNT_COPY) ;; \
+	  4) sed 's/(merge_rst_n)/(merge_rst_n \&\& s_axi_aresetn)/' $(COUNT_ORIGINAL) > $(COUNT_COPY) ;; \
+	  *) echo "check failed: COUNT_CONTROL=$(COUNT_CONTROL) is not 0 to 4"; exit 1 ;; \
+	esac
+	@if [ -n '$(COUNT_SWAP)' ]; then \
+	  ! cmp -s $(COUNT_ORIGINAL) $(COUNT_COPY) \
+	    || { echo "check failed: control $(COUNT_CONTROL) left $(notdir $(COUNT_ORIGINAL)) unchanged"; exit 1; }; \
+	fi
+	@$(call sim_four_state,$(COUNT_DIR)/count_high.log,event_count_high_tb,$(TOP_MODELS) $(COUNT_FILES) tb/event_count_high_tb.sv,) \
+	$(call judge,$(COUNT_DIR)/count_high.log,COUNT HIGH PASS)
+
+# each control must stop the count bench in the phase that it breaks
+COUNT_PHASES = 1:wrap 2:core.reset 3:carry 4:AXI.reset
+
+check-event-count-controls:
+	@status=0; \
+	for entry in $(COUNT_PHASES); do \
+	  control=$${entry%%:*}; phase=$$(echo $${entry#*:} | tr . ' '); \
+	  suffix=$$([ $$control = 1 ] || echo -$$control); \
+	  log=$(CHECKS_DIR)/event-count-control$$suffix/count_high.log; \
+	  if $(MAKE) --no-print-directory check-event-count COUNT_CONTROL=$$control > /dev/null 2>&1; then \
+	    echo "check failed: control $$control passed the count bench"; status=1; \
+	  elif grep -q "COUNT HIGH FAIL cycle [0-9]*, $$phase phase:" $$log; then \
+	    echo "control $$control: $$(grep -o 'COUNT HIGH FAIL.*' $$log | head -n 1)"; \
+	  else \
+	    echo "check failed: control $$control did not stop in the $$phase phase ($$log)"; status=1; \
+	  fi; \
+	done; \
+	[ $$status = 0 ] && echo "COUNT CONTROLS PASS: 4 of 4 controls failed in their phase"; \
+	exit $$status

@@ -81,6 +81,7 @@ module batanghari_tau (
   logic        pipe_empty;
   logic [7:0]  cut_event_pulse;
   logic [7:0]  cut_candidate_pulse;
+  logic [31:0] event_count;
 
   tau_regs u_regs (
     .axi_clk             (axi_clk),
@@ -113,7 +114,8 @@ module batanghari_tau (
     .apply_hold          (apply_hold),
     .pipe_empty          (pipe_empty),
     .cut_event_pulse     (cut_event_pulse),
-    .cut_candidate_pulse (cut_candidate_pulse)
+    .cut_candidate_pulse (cut_candidate_pulse),
+    .event_count         (event_count)
   );
 
   // configuration bus along the north band, four stages to every tile
@@ -287,9 +289,10 @@ module batanghari_tau (
     .scan_en    (scan_en),
     .tile_valid (tile_valid),
     .tile_data  (tile_data),
-    .tau_valid  (tau_valid),
-    .tau_last   (tau_last),
-    .tau_data   (tau_data)
+    .tau_valid   (tau_valid),
+    .tau_last    (tau_last),
+    .tau_data    (tau_data),
+    .event_count (event_count)
   );
 
 endmodule

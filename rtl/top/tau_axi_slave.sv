@@ -31,7 +31,7 @@ module tau_axi_slave (
   input  logic        done_toggle,
   input  logic        response_error,
   input  logic        response_id,
-  input  logic [15:0] response_data
+  input  logic [31:0] response_data
 );
 
   localparam logic [15:0] BLOCK_ID_HIGH = 16'h5441;
@@ -48,6 +48,7 @@ module tau_axi_slave (
   logic write_error;
   logic read_error;
   logic read_id;
+  logic [15:0] read_high;
 
   // accept decision
   assign idle = !(s_axi_awready || s_axi_arready || waiting || s_axi_bvalid || s_axi_rvalid);
@@ -127,15 +128,17 @@ module tau_axi_slave (
   always_ff @(posedge rdata_clk) begin
     if (!s_axi_aresetn) begin
       read_id <= 1'b0;
+      read_high <= '0;
       s_axi_rdata[15:0] <= '0;
     end else begin
       read_id <= response_id;
-      s_axi_rdata[15:0] <= response_data;
+      read_high <= response_data[31:16];
+      s_axi_rdata[15:0] <= response_data[15:0];
     end
   end
 
-  // ID is the only register with upper bits set
-  assign s_axi_rdata[31:16] = read_id ? BLOCK_ID_HIGH : 16'h0000;
+  // the upper half of ID is added here, EVENT_COUNT's comes with the response
+  assign s_axi_rdata[31:16] = read_id ? BLOCK_ID_HIGH : read_high;
 
   // OKAY or SLVERR
   assign s_axi_bresp = {write_error, 1'b0};

@@ -8,7 +8,8 @@ module tau_merge (
 
   output logic             tau_valid,
   output logic             tau_last,
-  output logic [63:0]      tau_data
+  output logic [63:0]      tau_data,
+  output logic [31:0]      event_count
 );
 
   // capture registers at the tiles' pins, then global phi
@@ -160,6 +161,15 @@ module tau_merge (
     .out_data      (root_data)
   );
 
-  assign tau_data = {12'd0, root_data};
+  // events sent, whose low bits number the event on the port
+  tau_event_counter u_event_counter (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .event_done (tau_last),
+    .count      (event_count)
+  );
+
+  assign tau_data = {8'd0, event_count[3:0], root_data};
 
 endmodule

@@ -13,7 +13,7 @@ module tau_register_file (
   output logic              done_toggle,
   output logic              response_error,
   output logic              response_id,
-  output logic [15:0]       response_data,
+  output logic [31:0]       response_data,
 
   input  logic              apply_busy,
   output logic              apply_start,
@@ -21,7 +21,8 @@ module tau_register_file (
   output logic [7:0]        border_value,
 
   input  logic [7:0][15:0]  cut_events,
-  input  logic [7:0][15:0]  cut_candidates
+  input  logic [7:0][15:0]  cut_candidates,
+  input  logic [31:0]       event_count
 );
 
   // the AXI slave adds the upper half of ID
@@ -55,8 +56,9 @@ module tau_register_file (
   logic misc_select;
   logic tile_select;
   logic counter_select;
+  logic event_count_select;
   logic border_write;
-  logic [15:0] read_value;
+  logic [31:0] read_value;
   logic register_clk;
   logic serve;
 
@@ -75,6 +77,7 @@ module tau_register_file (
   assign misc_select = request_address[9:2] == 8'h00;
   assign tile_select = request_address[9:6] == 4'h1;
   assign counter_select = request_address[9:4] == 6'h08;
+  assign event_count_select = request_address == 10'h004;
 
   // A request is refused from the first edge that samples rst_n low at the
   // pins, a cycle before core_rst_n falls, so that no transfer taken after
@@ -134,15 +137,17 @@ module tau_register_file (
     read_value = '0;
     if (misc_select) begin
       case (request_address[1:0])
-        2'd0: read_value = BLOCK_ID_LOW;
-        2'd2: read_value = {15'd0, apply_busy};
-        2'd3: read_value = {8'd0, border_value};
+        2'd0: read_value = 32'(BLOCK_ID_LOW);
+        2'd2: read_value = {31'd0, apply_busy};
+        2'd3: read_value = {24'd0, border_value};
         default: read_value = '0;
       endcase
     end else if (tile_select) begin
-      read_value = tile_value[request_address[5:0]];
+      read_value = 32'(tile_value[request_address[5:0]]);
     end else if (counter_select) begin
-      read_value = request_address[3] ? cut_candidates[request_address[2:0]] : cut_events[request_address[2:0]];
+      read_value = 32'(request_address[3] ? cut_candidates[request_address[2:0]] : cut_events[request_address[2:0]]);
+    end else if (event_count_select) begin
+      read_value = event_count;
     end
   end
 

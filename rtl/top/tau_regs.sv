@@ -29,7 +29,8 @@ module tau_regs (
   output logic        apply_hold,
   input  logic        pipe_empty,
   input  logic [7:0]  cut_event_pulse,
-  input  logic [7:0]  cut_candidate_pulse
+  input  logic [7:0]  cut_candidate_pulse,
+  input  logic [31:0] event_count
 );
 
   logic request_toggle;
@@ -40,7 +41,7 @@ module tau_regs (
   logic done_toggle;
   logic response_error;
   logic response_id;
-  logic [15:0] response_data;
+  logic [31:0] response_data;
   logic apply_start;
   logic [63:0][15:0] tile_value;
   logic [7:0] border_value;
@@ -108,7 +109,8 @@ module tau_regs (
     .tile_value      (tile_value),
     .border_value    (border_value),
     .cut_events      (cut_events),
-    .cut_candidates  (cut_candidates)
+    .cut_candidates  (cut_candidates),
+    .event_count     (event_count)
   );
 
   tau_apply_control u_apply_control (
