@@ -230,7 +230,7 @@ layout-check-tile: $(TILE_DIR)/2_place.odb
 # continuous integration: four lanes side by side, each in its own log, and
 # every step runs whatever failed before it
 CI_TOP_STEPS ?= bench-top
-CI_BENCH_STEPS ?= bench-tile wrap-proof check-event-count check-event-count-controls early-top
+CI_BENCH_STEPS ?= bench-tile wrap-proof check-event-count check-event-count-controls check-bench-exit early-top
 CI_COVERAGE_STEPS ?= coverage-top coverage-tile
 CI_LAYOUT_STEPS ?= validate tile-place placed-tile layout-check-tile equiv-tile early-tile
 CI_LANES := top bench coverage layout
@@ -302,7 +302,7 @@ handoff: gds lef liberty netlist spef sdc
 # writes runs/signoff.csv
 SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= layout-check check-reset-x check-reset-random check-scan check-flat-timing check-claim-loop \
-	check-views wrap-proof check-event-count check-event-count-controls
+	check-views wrap-proof check-event-count check-event-count-controls check-bench-exit
 
 .PHONY: signoff own-checks
 # every level and check runs, whatever failed before it

@@ -298,7 +298,7 @@ module batanghari_tau_tb;
   task automatic fail(input string message);
     if (!failed) $display("BENCH FAIL %s (test %s, cycle %0d)", message, test_name, cycle);
     failed = 1'b1;
-    $finish;
+    $fatal(1, "BENCH FAIL %s (test %s, cycle %0d)", message, test_name, cycle);
   endtask
 
   function automatic logic [31:0] next_random(inout logic [31:0] state);

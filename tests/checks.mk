@@ -279,3 +279,38 @@ check-event-count-controls:
 	done; \
 	[ $$status = 0 ] && echo "COUNT CONTROLS PASS: 4 of 4 controls failed in their phase"; \
 	exit $$status
+
+# A failed run of the top bench must end with a non-zero exit. The latency
+# case with one expected bit inverted must fail at that word, and the case as
+# it is must pass. The bench reads tests/cases/top below its working folder,
+# so each run gets a folder of its own.
+BENCH_EXIT_DIR = $(abspath $(CHECKS_DIR)/bench-exit)
+BENCH_EXIT_TB ?= tb/batanghari_tau_tb.sv
+BENCH_EXIT_TEST := latency
+BENCH_EXIT_CASE = tests/cases/top/$(BENCH_EXIT_TEST)
+BENCH_EXIT_FILES = $(abspath $(TOP_MODELS) $(CHECK_TOP_FILES) $(BENCH_EXIT_TB))
+bench_exit_cases = $(BENCH_EXIT_DIR)/$(1)/tests/cases/top
+
+# the first word of an expected file with bit 0 inverted
+flip_first_word = awk 'BEGIN { h = "0123456789abcdef" } \
+	!done && /^[0-9a-fA-F]+$$/ { i = index(h, tolower(substr($$0, length($$0)))) - 1; \
+	  $$0 = substr($$0, 1, length($$0) - 1) substr(h, i + 2 - 2 * (i % 2), 1); done = 1 } { print }'
+
+.PHONY: check-bench-exit
+check-bench-exit:
+	$(call need_sources,$(CHECK_TOP_FILES),$(TOP))
+	@rm -rf $(BENCH_EXIT_DIR)
+	@mkdir -p $(call bench_exit_cases,original) $(call bench_exit_cases,flipped)
+	@cp $(BENCH_EXIT_CASE).stim.hex $(BENCH_EXIT_CASE).exp.hex $(call bench_exit_cases,original)
+	@cp $(BENCH_EXIT_CASE).stim.hex $(call bench_exit_cases,flipped)
+	@$(flip_first_word) $(BENCH_EXIT_CASE).exp.hex > $(call bench_exit_cases,flipped)/$(BENCH_EXIT_TEST).exp.hex
+	@test $$(cmp -l $(BENCH_EXIT_CASE).exp.hex $(call bench_exit_cases,flipped)/$(BENCH_EXIT_TEST).exp.hex | wc -l) -eq 1 \
+	  || { echo "check failed: the flipped copy of $(BENCH_EXIT_TEST).exp.hex does not differ in one character"; exit 1; }
+	@cd $(BENCH_EXIT_DIR)/original && \
+	$(call sim_four_state,$(BENCH_EXIT_DIR)/original.log,batanghari_tau_tb,$(BENCH_EXIT_FILES),+test=$(BENCH_EXIT_TEST)) \
+	$(call judge,$(BENCH_EXIT_DIR)/original.log,^BENCH PASS$$)
+	@cd $(BENCH_EXIT_DIR)/flipped && \
+	! $(call sim_four_state,$(BENCH_EXIT_DIR)/flipped.log,batanghari_tau_tb,$(BENCH_EXIT_FILES),+test=$(BENCH_EXIT_TEST)) \
+	|| { echo "check failed: the bench exited 0 after a failed run"; false; } \
+	$(call judge,$(BENCH_EXIT_DIR)/flipped.log,^BENCH FAIL tau word 0 )
+	@echo "BENCH EXIT PASS: a flipped expected word gives a non-zero exit, the unchanged case BENCH PASS and exit 0"
