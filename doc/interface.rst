@@ -132,8 +132,7 @@ all 12 words of the event, empty words included. Events are numbered from
 15 to 0. An empty word is zero in bits 51:0, and bits 63:56 are zero. The
 global trigger can compare the number with that of the other blocks to
 check that the events stay aligned. While ``tau_valid`` is low,
-``tau_data`` has no meaning. Release 1.1 has no event number, and bits
-55:52 are zero there.
+``tau_data`` has no meaning.
 
 Tile ports
 ==========
@@ -336,7 +335,7 @@ ignore writes. ``APPLY`` starts an apply only when byte 0 is written
      - RO
      - 0
      - bits 31:0, events whose last word has left since ``rst_n`` ended,
-       wrapping to 0 after 2\ :sup:`32` - 1 (release 1.2)
+       wrapping to 0 after 2\ :sup:`32` - 1
    * - 0x100 + 4·i
      - tile register ``i``
      - RW

@@ -119,6 +119,50 @@ The limitations of release 1.1 below still hold. In addition:
   within the goal; new nets near their limits are left as routed, and
   sign-off's electrical checks pass on them.
 
+How release 1.2 was built
+-------------------------
+
+Release 1.2 was not laid out afresh. The RTL, constraints and flow
+scripts of release 1.1 stayed as they were, so make still rebuilt release
+1.1's database; the RTL, model and bench changes were patches in ``eco/``
+that make applied to copies, and the ECO was a script on release 1.1's
+final top database. The tile was not touched. The patches, the scripts
+and the ECO's sign-off configuration are in the repository at tag
+``v1.2``.
+
+The patched RTL was synthesized with release 1.1's script and settings.
+The fan-in cone of each changed endpoint (the event counter and its clock
+gate, the register file's response data, the AXI slave's ``read_high``,
+and the ports ``tau_data[55:52]`` and ``s_axi_rdata[31:16]``) was copied
+from that netlist into the routed database: 1,449 cells added, and 703
+cells of release 1.1 that no longer drove anything removed with their
+hold buffers. The new cells were legalized into free sites with every
+cell of release 1.1 locked, so none moved, and repair could buffer and
+size only new cells and nets and the nets that the cones read. The
+counter's clock gate, an SLVT ``ICGx5``, was tapped on a net of release
+1.1's clock tree and tapped again once the change was extracted. The new
+read data registers got leaf buffers copied from their neighbours', since
+on a neighbour's own leaf the 16 extra flip-flops had raised the clock
+slew to 67 ps at TT, against the limit of 60 ps. The touched nets were
+routed again incrementally.
+
+The 64 new flip-flops went into scan chains 11, 12 and 14 behind
+registers of release 1.1, which made those chains 16, 16 and 32
+flip-flops longer (5,345 to 5,361, 5,341 to 5,357 and 5,343 to 5,375).
+Every other chain stayed as it was.
+
+The ECO had its own sign-off configuration with the top's limits. Its
+frozen table started from release 1.1's final top database and held the
+ports, pin shapes and order, the outline, the placement and the clock
+tree, with the removed cells, the fill placed again and the tree's new
+sinks and gate listed as exceptions. Its goals were: no cell of release
+1.1 moved; cells added at most twice the synthesized cone; setup at SS at
+least +30 ps and hold at FF not negative; ``clk`` insertion at the port
+registers at most 800 ps (SS, late edge), with the port registers within
+the sign-off bar of their mean; and the tile's views and GDS equal by
+SHA-256 to release 1.1's. The final netlist was compared with the
+synthesized patched RTL and with the patched RTL itself.
+
 Release 1.1
 ===========
 

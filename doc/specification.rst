@@ -113,7 +113,7 @@ Tau word
    * - 
      - 55:52
      - ``number``
-     - low four bits of the event number (release 1.2; zero in 1.1)
+     - low four bits of the event number
    * - 
      - 63:56
      - 
@@ -121,7 +121,8 @@ Tau word
 
 An empty tau is all zeros at the tile and zero in bits 51:0 at the top.
 A tau whose calibrated pT is 0 is never sent. The event number is given
-in the interface specification (Tau output).
+in the interface specification (Tau output) and made in the merge (Top
+function, Merge).
 
 The top converts φ as ``phi_global = (phi + 180*r + 90) mod 1440`` for
 tile ``r``, with ``phi`` sign-extended; empty taus stay zero in bits 51:0.
@@ -399,6 +400,18 @@ larger first, and at equal pT by tile number, then by the tile's list
 order. The first 12 leave on ``tau_data``, one a cycle, with ``tau_last``
 on the 12th; empty taus fill the places of missing ones.
 
+The event counter (``tau_event_counter``, in ``tau_merge``) numbers the
+events. It counts the words that leave with ``tau_last`` in 32 bits and
+wraps from 2**32 - 1 to 0. It steps at the edge that ends the cycle of an
+event's last word, so all 12 words of an event carry one number, the
+count of events sent before it since the core reset. Bits 55:52 of the
+top's tau word are the count's bits 3:0, straight from the counter's
+flip-flops, and the register block reads the whole count as
+``EVENT_COUNT``. Since the count drives the tau ports directly, the
+counter is placed beside the root node's output registers, and its clock
+gate takes ``tau_last`` from the root's register next to it (Clocks and
+resets).
+
 Configuration
 -------------
 
@@ -408,6 +421,27 @@ feeders, tiles and merge are empty, copies the whole configuration to
 the feeders and tiles over the configuration bus, and resumes. Every
 event whose read phase starts after the apply ends uses the new values,
 and every earlier one the old. Events wait in the SRAMs meanwhile.
+
+Register block
+--------------
+
+The register block in the west column holds the AXI4-Lite slave
+(``tau_axi_slave``, on ``axi_clk``) and the register file
+(``tau_register_file``, on ``clk``). The slave hands each transfer to the
+register file, which performs it and returns a response: an error flag,
+a flag for a read of ``ID``, and 32 bits of read data, all 0 for SLVERR.
+The register file's read multiplexer decodes ``EVENT_COUNT`` at 0x010 and
+takes the event counter's 32 bits as they are; every other register
+fills only the low 16 bits. The slave takes the low half of the read data
+into ``s_axi_rdata[15:0]`` and the high half into ``read_high[15:0]``,
+both on the read data clock gate and both reset by ``s_axi_aresetn``.
+``s_axi_rdata[31:16]`` is the upper half of the block identifier for a
+read of ``ID`` and ``read_high`` for any other read. The register file's
+response registers have no reset.
+
+The count's path from the counter in the north band to the read
+multiplexer in the west column, about 560 um, is a single-cycle path
+from flip-flop to flip-flop, with no register or synchronizer between.
 
 Pipeline
 ========
@@ -533,6 +567,23 @@ Resets are synchronous and active low, one a domain: ``rst_n`` for
 the west edge and pipelined to each tile's ``rst_n`` port, which registers
 it again. Every clock gate is open while its domain's reset is asserted,
 so the reset reaches gated registers.
+
+The merge takes its own copy of ``rst_n``, registered from the same edge
+register, in the same cycle, as the register file's, and resets the event
+counter with it. The register file serves a transfer only while its copy
+and the edge register are both high, so it serves no read while the
+counter is still in reset: it stops at the first edge that samples
+``rst_n`` low, before the count is cleared, and starts again in the cycle
+in which the counter leaves its reset. ``s_axi_aresetn`` resets
+``read_high`` with the slave's other read data registers and leaves the
+count as it is.
+
+The event counter has a clock gate of its own, the project's wrapper as
+every gate is. Its enable is ``tau_last`` from the root node's output
+register beside it, it is open while the merge's copy of ``rst_n`` is
+low, and ``scan_en`` is its test enable. The counter's four low bits
+drive ``tau_data[55:52]`` and are port registers like the root's output
+registers.
 
 Floorplan
 =========
@@ -710,7 +761,11 @@ chain ``k`` enters at ``scan_in[k]`` and first runs through the top's
 through chain ``k`` of tiles 0 to 7 in order and returns west through the
 top's ``clk`` flip-flops of its band, from east to west, to its
 ``scan_out`` pin. A lockup latch is placed at each tile hand-off and after
-tile 7.
+tile 7. The event counter's flip-flops and the register file's response
+registers lie in the ``clk`` part of the chains like every other ``clk``
+flip-flop of the top, and ``read_high`` among the ``axi_clk`` flip-flops
+of the west column. The chains' lengths follow from the stitching of the
+layout; the integration notes (Scan) give them.
 
 At the top, the ``clk`` part of the chains is stitched a second time once
 the clock tree is built. The flip-flops are grouped by the net on their
@@ -758,171 +813,7 @@ reason from a report, a review or a failing test, given in its commit
 message. Two such changes were made, both in the top and both for cases
 of the design review: commit 079c6de clears each ingress's framing at a
 core reset (B2), and commit abd14b9 makes the register file refuse a
-transfer from the first edge that samples ``rst_n`` low (B5). The tile's
-RTL has not changed since the freeze.
-
-Release 1.2 engineering change
-==============================
-
-Release 1.2 adds the event number in the top's tau word and the
-``EVENT_COUNT`` register (interface specification, Tau output and
-AXI4-Lite register map) to the signed-off layout of release 1.1, as an
-engineering change order (ECO). The RTL, constraints and flow scripts of
-release 1.1 stay as they are, so make still rebuilds its database. The RTL
-and bench changes are patches in ``eco/`` that make applies to copies,
-and the ECO is a script on release 1.1's final top database. The tile
-does not change.
-
-RTL change
-----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Module
-     - Change
-     - New or changed registers
-   * - ``tau_event_counter`` (new, in ``tau_merge``)
-     - counts the words with ``tau_last``, 32 bits, wrapping; its own
-       clock gate (the project's wrapper, enabled by ``tau_last``, open
-       while the reset is asserted, with ``scan_en`` as test enable);
-       reset by the merge's copy of ``rst_n``
-     - ``count[31:0]``
-   * - ``tau_merge``
-     - ``tau_data[55:52]`` is ``count[3:0]``; the count goes to the
-       register block
-     -
-   * - ``tau_register_file``
-     - the response is 32 bits wide, all 0 for SLVERR; ``EVENT_COUNT`` is
-       decoded at 0x010
-     - ``response_data[31:16]`` new, ``response_data[15:0]`` changed
-   * - ``tau_axi_slave``
-     - ``s_axi_rdata[31:16]`` comes from ``read_high`` when the read is
-       not of ``ID``; ``read_high`` is on the read data clock gate and is
-       reset by ``s_axi_aresetn`` like ``s_axi_rdata[15:0]``
-     - ``read_high[15:0]`` new
-   * - ``tau_regs``, ``batanghari_tau``
-     - wiring
-     -
-
-The count drives the tau ports directly, so the counter is placed beside
-the root node's output registers. The merge's copy of ``rst_n`` is
-registered from the same edge register, in the same cycle, as the
-register file's, so the register file serves no read while the counter
-is still in reset. Its path to the register file's read
-multiplexer in the west column, about 560 um, is a single-cycle path
-from flip-flop to flip-flop. The counter's clock gate takes ``tau_last``
-from the root's register next to it.
-
-Cone and placement
-------------------
-
-The patched RTL is synthesized with the script and settings of release
-1.1. The changed endpoints are the registers above, the counter's clock
-gate and the output ports ``tau_data[55:52]`` and ``s_axi_rdata[31:16]``.
-The fan-in cone of each, up to register outputs, input ports and
-constants, is copied from the synthesized netlist into the routed
-database under new instance names. The new registers keep their
-synthesized names and become scan flip-flops, as in the flow. A register
-of release 1.1 feeds a cone from the net on its own output. A changed
-output port keeps its port buffer, and the cone drives the buffer's input.
-Cells of release 1.1 that no longer drive anything are then removed,
-with the hold buffers on their nets.
-
-The fill and decap cells come out first, since they take every free
-site. The new cells of the merge, the counter among them, start at the
-root node's ``out_last`` register, and the new bits of ``response_data``
-and ``read_high`` beside ``response_data[13]`` and ``s_axi_rdata[15]``.
-Every other new cell is put at the mean position of the placed pins that
-it connects to, in rounds, counting only release 1.1's cells and new
-cells of its own module, so that the read multiplexer starts in the
-register block. All are then legalized into
-free sites with every cell of release 1.1 locked, so that none of them
-moves, and the fill is placed again. Repair after the change runs with
-the flow's constraints, which leave ``scan_en`` free, so the new scan
-hops are repaired for hold too. It may buffer and size only new cells
-and nets and the nets that the cones read, and the design rule repair
-acts only on the nets that break a slew, load or fanout limit. All twenty changed ports
-have a port buffer in release 1.1, and the ECO script stops on a port
-that has none.
-
-Clocks, reset and scan
-----------------------
-
-The counter's clock gate is an ``ICGx5`` (SLVT), since it drives its 32
-flip-flops with no tree below it. It is first tapped on the ``clk`` tree
-net within 80 um of it whose arrival, plus the delay of the merge's own
-gates, lies nearest the mean arrival at the tau port registers. Once the
-change is routed and extracted, the branch below the gate is measured and
-the gate is tapped again on the tree net within 60 um that brings the
-counter nearest the mean of all ``clk`` registers, taking the larger of
-the offsets at SS and FF. The counter so meets the port skew bar as a
-port register. ``response_data[31:16]`` and ``read_high`` each get a leaf
-buffer of their own, a copy of the leaf buffer of their chain neighbour
-(below) on the same parent net, behind the existing clock gates. On the
-neighbour's own leaf the 16 extra flip-flops raised the clock slew to
-67 ps at TT, against the limit of 60 ps. The counter is reset with the merge, the
-other new registers as their neighbours (``response_data`` has no reset).
-
-The new flip-flops join a scan chain right behind a register of
-release 1.1 and in bit order (lowest bit first). ``response_data`` and
-``read_high`` follow a neighbour on the same gated clock, whose leaf is a
-sibling of theirs. The counter follows the last register
-of ``out_last``'s leaf in its chain, where the chain already changes leaf,
-so that only one new hop joins two leaves. The chains are counted as in
-the integration notes (Scan):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Chain
-     - Inserted behind
-     - New flip-flops
-     - Flip-flops, 1.1 to 1.2
-   * - 11
-     - ``u_regs.u_register_file.response_data[13]``
-     - ``response_data[16]`` to ``[31]``, 16
-     - 5,345 to 5,361
-   * - 12
-     - ``u_regs.u_axi_slave.s_axi_rdata[15]``
-     - ``read_high[0]`` to ``[15]``, 16
-     - 5,341 to 5,357
-   * - 14
-     - ``u_merge.u_root.written[2]``
-     - ``count[0]`` to ``[31]``, 32
-     - 5,343 to 5,375
-
-Chain ``k`` is the one from ``scan_in[k]`` to ``scan_out[k]``. Every
-other chain is unchanged, and chain 14 is now the longest.
-
-Routing and sign-off
---------------------
-
-The touched nets are routed again by an incremental global route and a
-detailed route, and the fill is restored. Setup, hold, slew and antenna
-faults that the change brings are repaired on the extracted wires. The
-ECO has its own sign-off configuration with the top's limits. Its
-``[frozen]`` table starts from release 1.1's final top database and keeps
-the ports, pin shapes and order, the outline, the placement and the
-clock tree. The removed cells, the fill placed again, and the clock
-tree's new sinks and gate are listed there as exceptions with their
-reasons. The final netlist is
-compared with the synthesized patched RTL, and with the patched RTL
-itself.
-
-.. list-table:: Targets of release 1.2
-   :header-rows: 1
-
-   * - Figure
-     - Target
-   * - cells of release 1.1 moved
-     - 0
-   * - cells added
-     - at most twice the synthesized cone
-   * - setup at SS, hold at FF (sign-off)
-     - at least +30 ps, not negative
-   * - ``clk`` insertion at the port registers, SS, late edge
-     - at most 800 ps, port registers within the sign-off bar of their
-       mean
-   * - tile views and GDS
-     - SHA-256 equal to release 1.1's
+transfer from the first edge that samples ``rst_n`` low (B5). The event
+number and ``EVENT_COUNT`` were later added to the top's RTL as a new
+function (release notes, Release 1.2). The tile's RTL has not changed
+since the freeze.
