@@ -217,6 +217,8 @@ layout-check:
 PATHS_DIR      ?= $(BUILD)/paths
 PATHS_SESSIONS ?= func-ss-setup-10 func-ff-hold-5 shift-ff-hold-5
 PATHS_LEVELS   ?= tau_tile batanghari_tau
+# largest spread of the tiles' clk pins on the late edge at SS
+TILE_SPREAD_PS ?= 15
 PATHS_INPUTS    = $(TILE_FINAL).def $(TILE_FINAL).spef $(TOP_FINAL).def $(TOP_FINAL).spef $(TILE_DIR)/tau_tile.lef \
                   $(foreach corner,ss ff,$(TILE_DIR)/tau_tile_$(corner).lib)
 
@@ -240,9 +242,10 @@ report-paths:
 	    PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$$level MODE=$$mode CORNERS=$$corner SIDE=$$3 COUNT=$$4 \
 	    DEF=$(LAYOUT_DIR)/$$level/5_eco.def SPEF=$(LAYOUT_DIR)/$$level/5_eco.spef \
 	    SDC=constraints/$$level.$$mode.sdc VIEWS="$$views" CLOCK_GROUPS=$$groups REPORT=$$report \
+	    TILE_SPREAD_PS=$(TILE_SPREAD_PS) \
 	    $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/paths.tcl > $${report%.rpt}.log 2>&1; \
 	    if grep -q "^PATHS DONE $$level $$mode $$corner" $${report%.rpt}.log; then \
-	      grep -E '^(setup_ps|hold_ps) ' $$report; \
+	      grep -E '^(setup_ps |hold_ps |tile clk pins,)' $$report; \
 	    else \
 	      tail -n 20 $${report%.rpt}.log; echo "paths failed: $$level $$mode $$corner"; status=1; \
 	    fi; \

@@ -305,6 +305,17 @@ proc report_clock_groups {clock} {
   set high_pin [lindex $cell_names [lsearch -real -exact $registers $highest]]
   line [format "standard-cell registers %d, skew %.1f ps, min %.1f at %s, max %.1f at %s" \
     [llength $registers] [expr {$highest - $lowest}] $lowest $low_pin $highest $high_pin]
+
+  # tile pins on the late edge, the figure that the tiles are balanced to
+  set tiles [lsort -dictionary [lmap pin [get_pins -quiet g_tile*.u_tile/clk] {get_full_name $pin}]]
+  if {[llength $tiles] > 0} {
+    set late [lmap name $tiles {get_property [get_pins $name] arrival_max_rise}]
+    set spread [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}]
+    line [format "tile clk pins, late edge: %s ps, spread %.1f ps" [join [lmap time $late {format %.1f $time}] " "] $spread]
+    if {$spread > $::env(TILE_SPREAD_PS)} {
+      error "paths: the tiles' clk pins spread over [format %.1f $spread] ps, more than $::env(TILE_SPREAD_PS) ps"
+    }
+  }
 }
 
 # The clock path of each port register and tile clock pin, cut into the

@@ -255,6 +255,132 @@ foreach pin $sram_clocks buffer $sram_buffers {
 global_connect
 estimate_parasitics -placement
 
+# Left to the tree builder, a tile's clk pin shared a buffer with its
+# neighbour or hung on 100 um of wire from a buffer at the north edge, and
+# after routing tiles 0, 1 and 5 took clk 17 to 29 ps after the others.
+# The eight pins therefore move to a tree of their own, a binary tree along
+# the channel below the tiles with the same buffers and wire to every pin.
+# It starts at the trunk's end, and delay buffers at its root bring the
+# pins' median back to where the tree builder had put it.
+proc median {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  set middle [expr {$count / 2}]
+  if {$count % 2} { return [lindex $sorted $middle] }
+  return [expr {([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2.0}]
+}
+
+set tile_pins [lmap inst [instances_of tau_tile] {$inst findITerm clk}]
+set tile_pins [lsort -command {apply {{a b} {
+  expr {[lindex [$a getAvgXY] 1] < [lindex [$b getAvgXY] 1] ? -1 : 1}
+}}} $tile_pins]
+if {[llength $tile_pins] != 8} { error "clock: [llength $tile_pins] tile clk pins, not 8" }
+set tile_clock_pins [lmap pin $tile_pins {get_pins "[[$pin getInst] getName]/clk"}]
+set tile_targets [lmap corner [flow_corners] {median [arrivals $tile_clock_pins clk $corner]}]
+
+# the tree's nets take the trunk's double width and spacing, which the
+# east half's coupling showed they need
+set tile_rule [$trunk_end getNonDefaultRule]
+if {$tile_rule eq "NULL"} { error "clock: the trunk's net has no non-default rule" }
+proc tile_tree_buffer {name master x y input} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $input
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  $net setNonDefaultRule $::tile_rule
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+# node positions from the pins up, each midway between its two children
+set tile_row [expr {[lindex [[lindex $tile_pins 0] getAvgXY] 2] - 3 * $unit}]
+set leaf_x [lmap pin $tile_pins {lindex [$pin getAvgXY] 1}]
+set level2_x {}
+foreach {left right} $leaf_x { lappend level2_x [expr {($left + $right) / 2.0}] }
+set level1_x {}
+foreach {left right} $level2_x { lappend level1_x [expr {($left + $right) / 2.0}] }
+set root_x [expr {([lindex $level1_x 0] + [lindex $level1_x 1]) / 2.0}]
+
+set root_net [tile_tree_buffer tile_clock_root $clock_buffer $root_x $tile_row $trunk_end]
+set level1_nets {}
+foreach x $level1_x index {0 1} {
+  set repeater_net [tile_tree_buffer tile_clock_repeater_$index $clock_buffer \
+    [expr {($root_x + $x) / 2.0}] $tile_row $root_net]
+  lappend level1_nets [tile_tree_buffer tile_clock_1_$index $clock_buffer $x $tile_row $repeater_net]
+}
+set level2_nets {}
+foreach x $level2_x index {0 1 2 3} {
+  lappend level2_nets [tile_tree_buffer tile_clock_2_$index $clock_buffer $x $tile_row \
+    [lindex $level1_nets [expr {$index / 2}]]]
+}
+set tile_leaf_buffer BUFx4_ASAP7_75t_SL
+foreach pin $tile_pins x $leaf_x index {0 1 2 3 4 5 6 7} {
+  set net [tile_tree_buffer tile_clock_leaf_$index $tile_leaf_buffer $x $tile_row \
+    [lindex $level2_nets [expr {$index / 2}]]]
+  $pin disconnect
+  $pin connect $net
+}
+
+# tree buffers left without a load, those that drove only tiles
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} { continue }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { continue }
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    incr removed
+    set found 1
+  }
+}
+puts "clock: $removed tree buffers that drove only tiles removed"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# delay at the root, a first guess of 20 ps a buffer, then what the last gave
+proc worst_offset {offsets} {
+  tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]
+}
+proc tile_offsets {pins targets} {
+  lmap corner [flow_corners] target $targets {expr {[median [arrivals $pins clk $corner]] - $target}}
+}
+set offsets [tile_offsets $tile_clock_pins $tile_targets]
+puts "clock: tile clk pins against the tree builder's median, [join $offsets { and }] ps"
+set root_location [list [expr {$root_x / double($unit)}] [expr {$tile_row / double($unit)}]]
+set step [lmap offset $offsets {expr {20.0}}]
+set tile_delays {}
+while {[llength $tile_delays] < 20} {
+  set ahead [lmap offset $offsets gain $step {expr {$offset + $gain}}]
+  if {[worst_offset $ahead] >= [worst_offset $offsets]} { break }
+  lappend tile_delays [insert_buffer -buffer_cell $clock_buffer -net [get_nets [$root_net getName]] \
+    -location $root_location -buffer_name tile_clock_delay -net_name tile_clock_delay]
+  estimate_parasitics -placement
+  set next [tile_offsets $tile_clock_pins $tile_targets]
+  set step [lmap offset $offsets later $next {expr {$later - $offset}}]
+  set offsets $next
+}
+puts "clock: [llength $tile_delays] delay buffers at the tiles' root, [join $offsets { and }] ps left"
+set tile_tree {}
+foreach inst [$block getInsts] {
+  if {[string match tile_clock_* [$inst getName]]} { lappend tile_tree [$inst getName] }
+}
+foreach name $tile_tree {
+  set net [[[$block findInst $name] findITerm Y] getNet]
+  if {[$net getNonDefaultRule] eq "NULL"} { $net setNonDefaultRule $tile_rule }
+}
+set_dont_touch [get_cells $tile_tree]
+foreach corner [flow_corners] {
+  set times [arrivals $tile_clock_pins clk $corner]
+  puts "clock: tile clk pins at $corner, [format %.1f [tcl::mathfunc::min {*}$times]] to [format %.1f [tcl::mathfunc::max {*}$times]] ps"
+}
+
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # trim of axi_clk against the clk registers of the register block
@@ -268,9 +394,6 @@ proc axi_offsets {axi_pins block_pins} {
   lmap corner [flow_corners] {
     expr {[mean [arrivals $axi_pins axi_clk $corner]] - [mean [arrivals $block_pins clk $corner]]}
   }
-}
-proc worst_offset {offsets} {
-  tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]
 }
 set offsets [axi_offsets $axi_pins $block_pins]
 puts "clock: axi_clk against clk at the register block, [join $offsets { and }] ps"

@@ -17,13 +17,18 @@ proc report_corners {name} {
   close $file
 }
 
-# rising-edge latency at a register clock pin, midway between early and late
-proc clock_arrival {pin clock corner} {
+# rising-edge latency at a register clock pin, midway between early and
+# late unless the edge is given
+proc clock_arrival {pin clock corner {edge midway}} {
   with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
   set head "($clock ^) r "
   set at [string first $head $text]
   if {$at < 0} { return "" }
   if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} { return "" }
+  switch $edge {
+    early { return $early }
+    late { return $late }
+  }
   return [expr {($early + $late) / 2.0}]
 }
 
