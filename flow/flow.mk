@@ -133,9 +133,28 @@ $(TOP_DIR)/4_route.odb: flow/batanghari_tau/route.tcl flow/batanghari_tau/report
     $(TILE_VIEWS) FORCE
 	$(call run_stage,flow/batanghari_tau/route.tcl,$(TOP_ENV))
 
-$(TOP_DIR)/5_eco.odb: flow/batanghari_tau/eco.tcl flow/batanghari_tau/report.tcl $(TOP_SETUP) $(TOP_DIR)/4_route.odb $(TOP_SDC) \
-    $(TILE_VIEWS) FORCE
+$(TOP_DIR)/5_eco.odb: flow/batanghari_tau/eco.tcl flow/batanghari_tau/report.tcl $(TOP_SETUP) $(TOP_DIR)/4_route.odb \
+    $(TOP_DIR)/4_route.tile_sizes.txt $(TOP_SDC) $(TILE_VIEWS) FORCE
 	$(call run_stage,flow/batanghari_tau/eco.tcl,$(TOP_ENV))
+
+# sizes of the tiles' clock tree on the routed wires, chosen in OpenROAD on
+# its own extraction with the kit's via resistances
+$(TOP_DIR)/4_route.tile_sizes.txt: flow/batanghari_tau/tile_clock.tcl flow/common/libraries.tcl $(TOP_DIR)/4_route.odb \
+    $(TOP_DIR)/4_route.rcx.spef $(TOP_SDC) $(TILE_VIEWS) FORCE
+	@stamp="$$(cat $(filter-out FORCE,$^) | sha256sum | cut -c1-64)"; \
+	if [ -f $@ ] && [ "$$stamp" = "$$(cat $@.sha256 2>/dev/null)" ]; then \
+	  echo "layout: $@ is current"; \
+	else \
+	  echo "layout: $@"; rm -f $@.sha256; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) TILE_DIR=$(TILE_DIR) DEF=$(TOP_DIR)/4_route.def SPEF=$(TOP_DIR)/4_route.rcx.spef \
+	    SDC=$(TOP_SDC) SIZES=$@ $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/batanghari_tau/tile_clock.tcl \
+	    > $(TOP_DIR)/4_route.tile_clock.log 2>&1; \
+	  grep -q '^TILE CLOCK DONE' $(TOP_DIR)/4_route.tile_clock.log \
+	    || { tail -25 $(TOP_DIR)/4_route.tile_clock.log; rm -f $@; exit 1; }; \
+	  grep '^tile clock:' $(TOP_DIR)/4_route.tile_clock.log; \
+	  echo "$$stamp" > $@.sha256; \
+	fi
+
 
 # top GDS: the tiles come from their own GDS, and the SRAM, for which the
 # kit has no layout, stays an empty cell
@@ -214,6 +233,8 @@ layout-check:
 # OpenROAD runs these sessions because with scan_en held at 0 the layout
 # tool's timer gave the tile's worst setup path 11.7 ps where OpenROAD gives
 # 38.8 ps on the same files
+# The top is read on OpenROAD's extraction with the kit's via resistances,
+# as sign-off extracts it, and the tile on the flow's own.
 PATHS_DIR      ?= $(BUILD)/paths
 PATHS_SESSIONS ?= func-ss-setup-10 func-ff-hold-5 shift-ff-hold-5
 PATHS_LEVELS   ?= tau_tile batanghari_tau
@@ -223,7 +244,7 @@ PATHS_INPUTS    = $(TILE_FINAL).def $(TILE_FINAL).spef $(TOP_FINAL).def $(TOP_FI
                   $(foreach corner,ss ff,$(TILE_DIR)/tau_tile_$(corner).lib)
 
 .PHONY: report-paths
-report-paths:
+report-paths: $(TOP_DIR)/5_eco.rcx.spef
 	@for file in $(PATHS_INPUTS); do \
 	  test -f $$file || { echo "paths failed: no $$file"; exit 1; }; \
 	done
@@ -240,7 +261,7 @@ report-paths:
 	    report=$(PATHS_DIR)/$$level/$$mode-$$corner.rpt; \
 	    echo "paths: $$report"; \
 	    PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$$level MODE=$$mode CORNERS=$$corner SIDE=$$3 COUNT=$$4 \
-	    DEF=$(LAYOUT_DIR)/$$level/5_eco.def SPEF=$(LAYOUT_DIR)/$$level/5_eco.spef \
+	    DEF=$(LAYOUT_DIR)/$$level/5_eco.def SPEF=$(LAYOUT_DIR)/$$level/5_eco$$([ $$level = tau_tile ] || echo .rcx).spef \
 	    SDC=constraints/$$level.$$mode.sdc VIEWS="$$views" CLOCK_GROUPS=$$groups REPORT=$$report \
 	    TILE_SPREAD_PS=$(TILE_SPREAD_PS) \
 	    $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/paths.tcl > $${report%.rpt}.log 2>&1; \
@@ -252,3 +273,17 @@ report-paths:
 	  done; \
 	done; \
 	exit $$status
+
+# OpenROAD's extraction of a stage, with the kit's via resistances, which
+# the layout tool's own extraction leaves out; stamped like a stage
+$(LAYOUT_DIR)/%.rcx.spef: flow/extract.tcl $(LAYOUT_DIR)/%.odb $(LEF_FILES) FORCE
+	@stamp="$$(cat $(filter-out FORCE,$^) $(LAYOUT_DIR)/$*.def | sha256sum | cut -c1-64)"; \
+	if [ -f $@ ] && [ "$$stamp" = "$$(cat $@.sha256 2>/dev/null)" ]; then \
+	  echo "layout: $@ is current"; \
+	else \
+	  echo "layout: $@"; rm -f $@.sha256; \
+	  PLATFORM_DIR=$(PLATFORM_DIR) LEFS="$(LEF_FILES)" DEF=$(LAYOUT_DIR)/$*.def SPEF=$@ \
+	    $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/extract.tcl > $(@:.spef=.log) 2>&1; \
+	  grep -q '^EXTRACT DONE' $(@:.spef=.log) || { tail -25 $(@:.spef=.log); rm -f $@; exit 1; }; \
+	  echo "$$stamp" > $@.sha256; \
+	fi

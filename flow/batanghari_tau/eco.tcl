@@ -15,6 +15,26 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# The tiles' own tree gives every clk pin the same buffers and wire, but
+# routed, its branches differ by 11 to 18 ps at SS. Its buffers below the
+# root take the sizes that a timer session chose on OpenROAD's extraction
+# with the kit's via resistances, as sign-off extracts, since pins that
+# this tool's own extraction balanced to 3.3 ps spread over 16.1 ps there.
+set block [ord::get_db_block]
+set sizes [open [stage_path 4_route.tile_sizes.txt]]
+set tile_tree {}
+foreach line [split [string trim [read $sizes]] \n] {
+  lassign $line name master
+  if {[$block findInst $name] eq "NULL"} { error "eco: no tile clock buffer $name" }
+  unset_dont_touch [get_cells $name]
+  replace_cell $name $master
+  lappend tile_tree $name
+}
+close $sizes
+if {[llength $tile_tree] == 0} { error "eco: no tile clock sizes" }
+set_dont_touch [get_cells $tile_tree]
+puts "eco: [llength $tile_tree] tile clock buffers sized"
+
 # the fillers take every free site, so they come out while hold buffers go in
 remove_fillers
 global_route -start_incremental
@@ -108,58 +128,6 @@ if {$removed > 0} {
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
 }
-# The tiles' own tree gives every clk pin the same buffers and wire, but
-# routed, its long branches differed by up to 27 ps at SS, since the wire
-# of the east half picked up more coupling. Its buffers below the root are
-# sized here, on the extracted wires, to bring the pins' late arrivals at
-# both corners together. A tile that takes clk later loses setup on its
-# outputs, so the latest arrival is held where it was.
-set tile_pins [get_pins g_tile*.u_tile/clk]
-proc tile_arrivals {pins} {
-  lmap corner [flow_corners] {lmap pin $pins {clock_arrival $pin clk $corner late}}
-}
-proc tile_cost {pins latest} {
-  set cost 0.0
-  foreach times [tile_arrivals $pins] limit $latest {
-    set last [tcl::mathfunc::max {*}$times]
-    set cost [expr {max($cost, $last - [tcl::mathfunc::min {*}$times] + 2.0 * max(0.0, $last - $limit))}]
-  }
-  return $cost
-}
-set tile_latest [lmap times [tile_arrivals $tile_pins] {tcl::mathfunc::max {*}$times}]
-set tile_tree {}
-foreach inst [$block getInsts] {
-  if {[regexp {^tile_clock_(repeater|1|2|leaf)_} [$inst getName]]} { lappend tile_tree [$inst getName] }
-}
-set tile_tree [lsort -dictionary $tile_tree]
-unset_dont_touch [get_cells $tile_tree]
-set sizes {BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
-  BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-set cost [tile_cost $tile_pins $tile_latest]
-puts "eco: tile clk pins spread over [format %.1f $cost] ps before sizing, latest [join [lmap t $tile_latest {format %.1f $t}] { and }] ps"
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set before $cost
-  foreach name $tile_tree {
-    set inst [$block findInst $name]
-    set best [[$inst getMaster] getName]
-    foreach size $sizes {
-      if {$size eq $best} { continue }
-      replace_cell $name $size
-      set trial [tile_cost $tile_pins $tile_latest]
-      if {$trial < $cost - 0.05} {
-        set cost $trial
-        set best $size
-      }
-    }
-    replace_cell $name $best
-  }
-  puts "eco: sizing pass $pass, cost [format %.1f $cost] ps"
-  if {$cost > $before - 0.5} { break }
-}
-foreach times [tile_arrivals $tile_pins] corner [flow_corners] {
-  puts "eco: tile clk pins at $corner, late edge, [format %.1f [tcl::mathfunc::min {*}$times]] to [format %.1f [tcl::mathfunc::max {*}$times]] ps"
-}
-set_dont_touch [get_cells $tile_tree]
 
 # Hold buffers go in at the clock and route stages on estimated wires. On
 # the tiles' scan outputs into the lockup latches they came to six to eight
