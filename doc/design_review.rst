@@ -14,7 +14,10 @@ specification's clocking sections and a first layout of it (C1 to C8).
 Release 1.2's change (the event number and ``EVENT_COUNT``, and the ECO
 that adds them) was reviewed from the interface specification and the
 specification's ECO section before the RTL patch was written (E1 to
-E13). The ``top_eco:NAME`` runs are those of the patched top bench.
+E13). Since release 1.3 the event number is part of the top bench, so
+those rows name its runs as ``top:NAME`` too. The tiles' own clock tree of
+release 1.3 (C9) was read before its sign-off by an engineer who had no
+part in it.
 
 .. list-table::
    :header-rows: 1
@@ -237,9 +240,8 @@ E13). The ``top_eco:NAME`` runs are those of the patched top bench.
        the top's registers spread over 45 ps against a skew target of
        25 ps. The tile boundary still holds 25.6 ps at FF.
      - medium
-     - Not rebalanced in this release. The specification states the
-       spread, and the worst-path report gives each tile pin's arrival by
-       part.
+     - Not rebalanced in releases 1.1 and 1.2. Release 1.3 gives the
+       tiles a tree of their own (C9).
      - ``make report-paths`` (clock path by part), sign-off slack at FF
    * - C4
      - The top's timing view at SS asked the AXI address inputs for 6.7
@@ -291,6 +293,26 @@ E13). The ``top_eco:NAME`` runs are those of the patched top bench.
      - none
      - None needed.
      - sign-off timing of the first layout, ``make check-scan``
+   * - C9
+     - Release 1.3's tiles' tree, read before its sign-off: its nets had
+       no non-default rule, while every other clock net had the double
+       spacing, and the routed pins spread over 27.0 ps since the east
+       half picked up more coupling. The nets of 143 and 286 um driven
+       by one buffer reached 81 to 101 ps of slew at SS. The target (the
+       tree builder's median on placement estimates) was not checked
+       again on the extracted wires, and the tree's cells were not
+       protected from later repair.
+     - medium
+     - The tree's nets take the trunk's rule (spread 10.8 ps before
+       sizing), the ECO stage sizes the buffers below the root on the
+       extracted wires without delaying the latest pin (3.3 ps), and
+       the tree is ``dont_touch`` outside that step. Slews on the long
+       nets are 55 to 83 ps after the rule, within the cells' limits;
+       the tiles come 11 to 20 ps earlier against the top's registers
+       than the clock stage aimed, which the setup and hold figures of
+       the sign-off run include.
+     - ``make report-paths`` (fails above 15 ps; failed at 30.0 ps on
+       release 1.1's layout), run record *Release 1.3 top layout*
    * - E1
      - The counter's gate, enabled by ``tau_last`` alone, passes no edge
        while ``rst_n`` is asserted, so after a reset that follows seven
@@ -300,7 +322,7 @@ E13). The ``top_eco:NAME`` runs are those of the patched top bench.
      - The counter uses the project's clock gate wrapper, which is open
        while its reset is asserted and takes ``scan_en`` as test enable.
        The specification's RTL table says so.
-     - ``top_eco:resets`` (count and number after ``rst_n`` in
+     - ``top:resets`` (count and number after ``rst_n`` in
        mid-event), ``make check-scan`` on the ECO netlist
    * - E2
      - A read that meets ``rst_n`` could return SLVERR with bits 31:16
@@ -308,7 +330,7 @@ E13). The ``top_eco:NAME`` runs are those of the patched top bench.
      - medium
      - The register file answers SLVERR with all 32 bits 0, as the
        interface specification requires, so ``read_high`` loads 0.
-     - ``top_eco:reset_axi`` (reads of ``EVENT_COUNT`` over ``rst_n``)
+     - ``top:reset_axi`` (reads of ``EVENT_COUNT`` over ``rst_n``)
    * - E3
      - With both resets, a read not yet performed is abandoned by the
        ``s_axi_aresetn`` rule and answered SLVERR by the ``rst_n`` rule.
@@ -316,14 +338,14 @@ E13). The ``top_eco:NAME`` runs are those of the patched top bench.
      - Interface specification (Resets): ``s_axi_aresetn`` abandons a
        transfer not performed by its first sampling edge, whatever
        ``rst_n`` does, and no response follows.
-     - ``top_eco:reset_axi`` (both resets together)
+     - ``top:reset_axi`` (both resets together)
    * - E4
      - During an apply, a write and a read presented together are
        served write first by one rule and read first by another.
      - medium
      - Interface specification (Transfers): the write is held and the
        read presented with it is served first.
-     - ``top_eco:reset_axi`` (a write and a read of ``BORDER_WINDOW``
+     - ``top:reset_axi`` (a write and a read of ``BORDER_WINDOW``
        presented together during an apply: the read is taken first and
        returns the old value, and the write is taken after the apply)
    * - E5
@@ -347,7 +369,7 @@ E13). The ``top_eco:NAME`` runs are those of the patched top bench.
        the top.
      - low
      - Specification (Tau word) corrected to bits 51:0.
-     - ``top_eco:workload`` (every word of every event compared)
+     - ``top:workload`` (every word of every event compared)
    * - E8
      - Bits 55:52 while ``tau_valid`` is low were said to show the next
        number, which does not hold during a reset.
@@ -361,7 +383,7 @@ E13). The ``top_eco:NAME`` runs are those of the patched top bench.
      - low
      - Interface specification: the low four bits equal bits 55:52 of
        the next word with ``tau_last`` from the sampling cycle on.
-     - ``top_eco:reset_axi`` (reads placed from three cycles before to two
+     - ``top:reset_axi`` (reads placed from three cycles before to two
        after the edge that samples an event's last word)
    * - E10
      - A bench of a few thousand events never sets the count's upper
@@ -370,13 +392,13 @@ E13). The ``top_eco:NAME`` runs are those of the patched top bench.
      - The wrap is proved on the counter, with a saturating copy that
        must fail, and a bench sets the count near its end and reads all
        32 bits through the wrap.
-     - ``make eco-wrap-proof``, ``make eco-count-high``
+     - ``make wrap-proof``, ``make check-event-count``
    * - E11
      - "When ``s_axi_aresetn`` falls" is not a clock edge.
      - low
      - Interface specification: the first ``axi_clk`` edge that samples
        it low, that edge included.
-     - ``top_eco:reset_axi``
+     - ``top:reset_axi``
    * - E12
      - A changed port driven by a tie cell would have no port buffer to
        keep.
@@ -390,7 +412,7 @@ E13). The ``top_eco:NAME`` runs are those of the patched top bench.
      - low
      - None needed: the merge's copy of ``rst_n`` is registered in the
        same cycle as the register file's, as the specification now says.
-     - ``top_eco:reset_axi`` (a read in the first cycle after each reset)
+     - ``top:reset_axi`` (a read in the first cycle after each reset)
    * - E14
      - The interface specification said that ``tau_valid`` is low while
        ``rst_n`` is low, but the merge takes ``rst_n`` through two
@@ -400,5 +422,5 @@ E13). The ``top_eco:NAME`` runs are those of the patched top bench.
      - low
      - Interface specification (Resets) corrected to the design's
        behaviour; the design is unchanged.
-     - ``make eco-count-high``, core reset phase (words accepted at the
+     - ``make check-event-count``, core reset phase (words accepted at the
        first three edges that sample ``rst_n`` low and none later)

@@ -675,20 +675,23 @@ Clock distribution
 ``clk`` enters at the middle of the west edge. Its first buffer stands
 beside the pin, and an unloaded trunk of five more ``BUFx12`` buffers,
 114 um apart, runs east in the channel between the south band and the
-tiles to the middle of the strip. From there the tree is balanced to
-every register of the top and to each tile's ``clk`` pin, with each
-tile's own insertion delay taken from its timing view, so that the
-tiles' registers and the top's aim at one arrival. Branches behind clock
-gates are built first and the main tree is balanced against them with a
-skew target of 25 ps. Clock nets route on M4 to M7, and the tree's own
-nets take the tree builder's non-default rule (double spacing). The
+tiles to the middle of the strip. From there the tree builder balances
+the tree to every register of the top and to each tile's ``clk`` pin,
+with each tile's own insertion delay taken from its timing view, so that
+the tiles' registers and the top's aim at one arrival. Branches behind
+clock gates are built first and the main tree is balanced against them
+with a skew target of 25 ps. The tiles' pins then move to a tree of their
+own (Tile clock tree, below). Clock nets route on M4 to M7, and every
+clock net of the trees takes the tree builder's non-default rule (double
+width and spacing). The
 trunk's stage length was chosen by layout runs: stages of 95 um left the
 registers 23 ps later at SS, and stages of 190 um no longer tracked the
 ``axi_clk`` line over the corners.
 
 The buffers are SLVT at both levels. The main trees use ``BUFx4``,
-``BUFx8`` and ``BUFx12``, and the tree builder gives the branches behind
-clock gates ``BUFx12f``, ``BUFx16f`` and ``BUFx24``. The only RVT cells on
+``BUFx8`` and ``BUFx12``, the tree builder gives the branches behind
+clock gates ``BUFx12f``, ``BUFx16f`` and ``BUFx24``, and the tiles' own
+tree takes any size from ``BUFx4`` to ``BUFx24``. The only RVT cells on
 a clock are the ``BUFx2`` delay cells of ``axi_clk``. An RVT ``BUFx12``
 took 48 ps of cell delay a stage at SS where the SLVT one takes 29 to 31
 ps, and with RVT buffers the cell delays of the 13 stages from the pin
@@ -722,10 +725,76 @@ After the tree is built, the ``clk`` part of each scan chain is
 stitched again a clock leaf at a time (see Scan), since a scan hop
 between two leaves needs hold buffers and one within a leaf does not.
 
-The tree builder does not hold every sink to the skew target. Tiles 0, 1
-and 5 receive ``clk`` 17 to 29 ps after the other tiles, and the top's
-registers spread over about 50 ps at SS. The run records give the
-measured figures for each release.
+The tree builder does not hold every register to the skew target, and
+the top's registers spread over about 50 ps at SS. The run records give
+the measured figures for each release.
+
+Tile clock tree
+---------------
+
+Left to the tree builder, a tile's ``clk`` pin shared a final buffer with
+its neighbour or hung on about 100 um of wire from a buffer at the north
+edge. Routed, tiles 0, 1 and 5 then took ``clk`` 17 to 29 ps after the
+other tiles (release 1.1, late edge at SS). The eight pins therefore
+have a tree of their own, a binary tree along the channel below the
+tiles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Buffers
+     - Position
+     - Drives
+   * - root
+     - 1
+     - middle of the strip, fed by the trunk's end
+     - two repeaters, 143 um each way
+   * - repeater
+     - 2
+     - midway between the root and a level-1 buffer
+     - one level-1 buffer, 143 um
+   * - level 1
+     - 2
+     - middle of each half
+     - two level-2 buffers, 143 um each way
+   * - level 2
+     - 4
+     - midway between two tiles' pins
+     - two leaves, 71 um each way
+   * - leaf
+     - 8
+     - 3 um below each tile's ``clk`` pin
+     - the pin
+
+Each node stands midway between its two children, so every pin sees the
+same buffers and about 500 um of wire from the root. The clock stage
+builds the tree once the tree builder's tree is in place, aims it at the
+median of the arrivals that the tree builder gave the tiles (delay
+buffers at the root are added where the tree is early, none so far), and
+removes the tree builder's buffers that drove only tiles. It starts with
+``BUFx12`` nodes and ``BUFx4`` leaves. The tree's long nets pick up
+coupling from the signals in the channel, unequally between the two
+halves: without the double-spacing rule the routed pins spread over 27
+ps, with it over 11 ps. Every buffer below the root is then sized, from
+``BUFx4`` to ``BUFx24``, on the routed wires, to bring the pins' late
+arrivals at SS together without delaying the latest one, since a tile
+that takes ``clk`` later loses setup on its outputs. The sizes are chosen
+on an extraction that gives every via the kit's resistance, as
+sign-off's extraction does. The flow's own extraction takes vias as
+shorts and reads the branches differently: pins that it balanced to 3.3
+ps spread over 16.1 ps with the via resistances. The ECO stage applies
+the sizes. The worst-path report (``make report-paths``) reads the top on
+the same extraction, gives the eight pins' late arrivals at SS and fails
+when they spread over more than 15 ps.
+
+The tiles' pins share only the trunk with the top's registers, so a path
+between a tile and the top gets less clock reconvergence credit than
+under the tree builder, which shared more of its levels. On the tiles'
+scan outputs into the lockup latches, hold buffers placed at the clock
+and route stages on estimated wires came to six to eight a path; the
+ECO stage takes the hold buffers off every path with less than 60 ps of
+setup at SS and lets the repair put back what the extracted wires need.
 
 Insertion delay floor
 ---------------------
@@ -737,7 +806,7 @@ one arrival. The farthest tile pin is tile 7's, at (1071, 91) um, and
 the ``clk`` pin is at (0, 100) um, so the route is at least 1,080 um.
 The floor is taken on the late edge at SS with the sign-off extraction,
 which reads a clock path a few per cent slower than the flow's own. In
-the release layout a trunk stage of 114 um takes 43.7 to 52.3 ps on the
+release 1.2's layout a trunk stage of 114 um takes 43.7 to 52.3 ps on the
 late edge, 47.1 ps on average, or 0.415 ps/um. The tile's own insertion
 delay is 190.2 ps midway at SS in its sign-off, 199.7 ps on the late
 edge. The floor is therefore
@@ -746,7 +815,10 @@ edge. The floor is therefore
 
 The target of at most 800 ps lies 152 ps above it, and that margin goes
 to the tree's branching levels between the middle and the columns and
-to the leaf levels. With RVT buffers, as in release 1.0, a trunk stage
+to the leaf levels. Every tile's pin is now reached through the middle
+of the strip, tile 0's included, and the tiles' own tree takes about
+0.48 ps/um on its 500 um (on the flow's extraction at SS), so it does not
+lower the floor. With RVT buffers, as in release 1.0, a trunk stage
 of 95 um took 67.3 ps late (0.71 ps/um) and the tile's tree 278 ps,
 which puts the floor at about 1,045 ps, so no layout with RVT clock
 buffers could meet 800 ps.
