@@ -98,23 +98,23 @@ tapcell -distance 24 \
 
 source [file join [file dirname [info script]] pdn.tcl]
 
-# pins
-place_pin -pin_name clk -layer M4 -location [list 0 [expr {$die_height / 2}]] -force_to_die_boundary
-
-set west_ports {}
-foreach pattern {axi_clk rst_n s_axi_* scan_*} {
-  set west_ports [concat $west_ports [port_names $pattern]]
+# Pins stand where releases 1.1 and 1.2 have them, from a table written
+# from release 1.2's final layout, so that the block's pins do not move
+# between releases.
+set table [open [file join [file dirname [info script]] pins.txt]]
+set placed {}
+foreach line [split [read $table] \n] {
+  if {$line eq "" || [string index $line 0] eq "#"} { continue }
+  lassign $line name layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] \
+    -force_to_die_boundary
+  dict set placed $name 1
 }
-set_io_pin_constraint -region left:* -pin_names $west_ports
-for {set region 0} {$region < [llength $tiles]} {incr region} {
-  set column_x [expr {$margin + $west_column + $region * $column}]
-  set_io_pin_constraint -region [format "bottom:%.3f-%.3f" [expr {$column_x + 1}] [expr {$column_x + $column - 1}]] \
-    -pin_names [port_names "rgn${region}_*"]
+close $table
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} { continue }
+  if {![dict exists $placed [$bterm getName]]} { error "floorplan: no place for pin [$bterm getName] in pins.txt" }
 }
-set middle [expr {$die_width / 2}]
-set_io_pin_constraint -region [format "top:%.3f-%.3f" [expr {$middle - 40}] [expr {$middle + 40}]] \
-  -pin_names [port_names tau_*]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 -min_distance 2 -min_distance_in_tracks
 
 report_stage 1_floorplan
 save_stage 1_floorplan
