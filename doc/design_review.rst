@@ -304,9 +304,12 @@ part in it.
        protected from later repair.
      - medium
      - The tree's nets take the trunk's rule (spread 10.8 ps before
-       sizing), the ECO stage sizes the buffers below the root on the
-       extracted wires without delaying the latest pin (3.3 ps), and
-       the tree is ``dont_touch`` outside that step. Slews on the long
+       sizing). The buffers below the root are sized without delaying
+       the latest pin, on an extraction with the kit's via resistances as
+       sign-off's, since pins balanced to 3.3 ps on the flow's own
+       extraction spread over 16.1 ps on sign-off's; the worst-path
+       report, on the same extraction, gives 3.3 ps on the release
+       layout. The tree is ``dont_touch`` outside the sizing. Slews on the long
        nets are 55 to 83 ps after the rule, within the cells' limits;
        the tiles come 11 to 20 ps earlier against the top's registers
        than the clock stage aimed, which the setup and hold figures of

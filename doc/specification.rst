@@ -597,7 +597,12 @@ facing the column's logic, the ingress and feeder logic beside it in the
 south band, and the tile above the band. The merge tree, the
 configuration bus and the tau outputs are in a north band. Channels
 between tiles are at most 12 um wide and carry the border lanes, scan
-hand-offs and the top's supplies.
+hand-offs and the top's supplies. Each region's stream pins lie on the south edge within
+its column and the tau pins on the north edge within 40 um of the middle.
+The pin placer chose their places within those ranges for release 1.1;
+since release 1.3 the floorplan places every pin from a table of release
+1.2's pins (``flow/batanghari_tau/pins.txt``), so that the block's pins do
+not move between releases.
 
 The SRAMs were first planned lying flat along the south edge with their
 pins facing north. In that orientation the pins lie inside the macro's

@@ -63,7 +63,10 @@ puts "eco: $buffered input ports buffered"
 # An output whose net also feeds logic inside gets a buffer of its own next
 # to its pin. The timing views time the inner paths with every output at
 # the largest load of their tables, and through s_axi_awready that cost
-# the AXI inputs 6.7 ps of setup at SS that the layout does not have.
+# the AXI inputs 6.7 ps of setup at SS that the layout does not have. So
+# does an output that a logic gate drives, which sign-off requires; with
+# release 1.2's pins five bits of s_axi_rdata came out of their
+# multiplexer with no buffer.
 set core [$block getCoreArea]
 set inset [expr {2 * $unit}]
 set output_buffers {}
@@ -73,6 +76,10 @@ foreach bterm [$block getBTerms] {
   set shared 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} { set shared 1 }
+    if {[$iterm isOutputSignal]} {
+      set driver [[[$iterm getInst] getMaster] getName]
+      if {![regexp {^(BUF|INV|DFF|SDF|DLL|DHL)} $driver]} { set shared 1 }
+    }
   }
   if {!$shared} { continue }
   lassign [$bterm getFirstPinLocation] found x y
