@@ -14,8 +14,79 @@ block and what was and was not checked.
 Delivered files
 ===============
 
-The files of release 1.2, as run clean-signoff-7 on commit 80ea983 wrote
+The files of release 1.3, as run clean-signoff-9 on commit 0954109 wrote
 them (``make handoff``, ``build/handoff/MANIFEST``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``batanghari_tau.func.sdc``
+     - 2,041
+     - ``4984e3e6e49f415f01daf06a6f59465d2cb14d8104218e325e2569d631dfdef3``
+   * - ``batanghari_tau.gds``
+     - 236,199,906
+     - ``e3d40d8ae430ea0d6441186023aea5e9064d7533454eab9080b0e83a42ccf5e6``
+   * - ``batanghari_tau.lef``
+     - 118,321
+     - ``39a11fc5b76fdf6580c891c5c63334e3f79fbff263e0991c3e018141dc30f429``
+   * - ``batanghari_tau.shift.sdc``
+     - 1,640
+     - ``1842697fc12b3e831e2b3e05196c6fcc0923c594596cdc137a6bb8e49342396e``
+   * - ``batanghari_tau.spef``
+     - 91,225,706
+     - ``5353c763148daa3746b05ebf07c04f39c452d7800bf096abbf64fbcd2386be51``
+   * - ``batanghari_tau.v``
+     - 13,619,647
+     - ``ce3712dd0f814e140826a923f07e545ef433f6edf8f39fae1bd82ecc7395fa9e``
+   * - ``batanghari_tau_ff.lib``
+     - 1,484,304
+     - ``79cb42b5dcd70f294f9f6a3039318a22d6f237bdfcb31e930ea2497c1fdb4cc9``
+   * - ``batanghari_tau_ss.lib``
+     - 1,487,757
+     - ``077ff849a5c4a90a0112c39211fb11cfd2fb1e306d7f123fca7fcda0f441d56d``
+   * - ``batanghari_tau_tt.lib``
+     - 1,478,730
+     - ``0b06ee52444dafc41694c2c4482ac29cacc020e9ad3de0706d26e89e79b1a838``
+   * - ``tau_tile.func.sdc``
+     - 1,449
+     - ``697f0d042de03405b5ec3838537302a42a91cbc69d3f92fab61b978c178c48cf``
+   * - ``tau_tile.gds``
+     - 88,547,926
+     - ``16da46ac9fcc8d3b9b577cefbea78264615b270104b0547a7c29176523c327e2``
+   * - ``tau_tile.lef``
+     - 37,055
+     - ``eab93645082cc7b9b03b3d50e970309d37e970e9dd71d257188bcd59d3bbd04c``
+   * - ``tau_tile.shift.sdc``
+     - 784
+     - ``d4b9360b9572d98244775d554b07c0d603e85a58ebb5e482b9fbd5f6264d68df``
+   * - ``tau_tile.spef``
+     - 62,355,407
+     - ``79fcb6482ee3b045803e892ef6d648f344442a8d5c29eb83c8844a87bf587359``
+   * - ``tau_tile.v``
+     - 13,629,150
+     - ``53466a6309a6340ccf558dcfe8fe84ba11373fe1881b6c0f8f6166e6b93783b4``
+   * - ``tau_tile_ff.lib``
+     - 617,793
+     - ``ad4bb50e2156cb90ff9586562f4c2784713bba676cbce56dd3dc31dce0aebae4``
+   * - ``tau_tile_ss.lib``
+     - 599,187
+     - ``70130ee184d1567901279ad4d85b46294584033031db221b1121f561bf6a1c31``
+   * - ``tau_tile_tt.lib``
+     - 610,714
+     - ``040a17594a436fb6688916e71a77e28142d6abf28d08211a8c9f9fa1afe2e21f``
+
+The nine ``tau_tile`` files are those of releases 1.1 and 1.2, byte for
+byte: the tile is not touched. The top's SDCs are release 1.2's too, and
+every pin of its LEF abstract has release 1.2's layer, size and place,
+since the floorplan places the pins from a table of release 1.2's pins.
+The top's GDS, netlist, SPEF and timing models are new, and so are the
+abstract's obstructions.
+
+The top's files of release 1.2, as run clean-signoff-7 on commit 80ea983
+wrote them (its tile files are those above):
 
 .. list-table::
    :header-rows: 1
@@ -50,75 +121,6 @@ them (``make handoff``, ``build/handoff/MANIFEST``):
    * - ``batanghari_tau_tt.lib``
      - 1,457,867
      - ``8f5332a9fab50f069317e66eb769c9564c5696693b781842efa3ed65061bd55a``
-   * - ``tau_tile.func.sdc``
-     - 1,449
-     - ``697f0d042de03405b5ec3838537302a42a91cbc69d3f92fab61b978c178c48cf``
-   * - ``tau_tile.gds``
-     - 88,547,926
-     - ``16da46ac9fcc8d3b9b577cefbea78264615b270104b0547a7c29176523c327e2``
-   * - ``tau_tile.lef``
-     - 37,055
-     - ``eab93645082cc7b9b03b3d50e970309d37e970e9dd71d257188bcd59d3bbd04c``
-   * - ``tau_tile.shift.sdc``
-     - 784
-     - ``d4b9360b9572d98244775d554b07c0d603e85a58ebb5e482b9fbd5f6264d68df``
-   * - ``tau_tile.spef``
-     - 62,355,407
-     - ``79fcb6482ee3b045803e892ef6d648f344442a8d5c29eb83c8844a87bf587359``
-   * - ``tau_tile.v``
-     - 13,629,150
-     - ``53466a6309a6340ccf558dcfe8fe84ba11373fe1881b6c0f8f6166e6b93783b4``
-   * - ``tau_tile_ff.lib``
-     - 617,793
-     - ``ad4bb50e2156cb90ff9586562f4c2784713bba676cbce56dd3dc31dce0aebae4``
-   * - ``tau_tile_ss.lib``
-     - 599,187
-     - ``70130ee184d1567901279ad4d85b46294584033031db221b1121f561bf6a1c31``
-   * - ``tau_tile_tt.lib``
-     - 610,714
-     - ``040a17594a436fb6688916e71a77e28142d6abf28d08211a8c9f9fa1afe2e21f``
-
-The nine ``tau_tile`` files are those of release 1.1, byte for byte: the
-ECO does not touch the tile. Of the top's files, the SDCs and the LEF
-abstract are also unchanged, since the ECO keeps the ports, pins and
-outline; the GDS, netlist, SPEF and timing models are new.
-
-The top's files of release 1.1, as run clean-signoff-4 on commit e81549f
-wrote them (its tile files are those above):
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Bytes
-     - SHA-256
-   * - ``batanghari_tau.func.sdc``
-     - 2,041
-     - ``4984e3e6e49f415f01daf06a6f59465d2cb14d8104218e325e2569d631dfdef3``
-   * - ``batanghari_tau.gds``
-     - 234,704,480
-     - ``09a2fe3f3e707b478d2dbe5440f6c2b3ca41cf4d7bbd4fe79a228158ae480456``
-   * - ``batanghari_tau.lef``
-     - 118,321
-     - ``39a11fc5b76fdf6580c891c5c63334e3f79fbff263e0991c3e018141dc30f429``
-   * - ``batanghari_tau.shift.sdc``
-     - 1,640
-     - ``1842697fc12b3e831e2b3e05196c6fcc0923c594596cdc137a6bb8e49342396e``
-   * - ``batanghari_tau.spef``
-     - 94,695,547
-     - ``30fda7d2dc32ab04d2fc9c505c7b5200c9a6218e851f84b792aa6e7b02e09562``
-   * - ``batanghari_tau.v``
-     - 13,693,291
-     - ``11d8f2dcf3fbbb85349ab645815637bfd39c51841a022cd505240bb43fafa9ed``
-   * - ``batanghari_tau_ff.lib``
-     - 1,424,637
-     - ``f5d4093d68bd08f014d2efc1e75aea03c2ec5536d88c2b611883c4e5ed56acbf``
-   * - ``batanghari_tau_ss.lib``
-     - 1,433,600
-     - ``8c18a6e8e409a4743e6f3244ec591a87bd2448b4e7b4f0e364096eef5f7b24a9``
-   * - ``batanghari_tau_tt.lib``
-     - 1,425,299
-     - ``28ad59362982c63cb3da9029b707af286d6514d9e1b2e173c6f6e0b2de31ed0e``
 
 Each timing model is written with only its own corner loaded, from the
 functional constraints with ``scan_en`` left free and without input
@@ -127,8 +129,8 @@ extraction corner, so one SPEF serves every corner. The models were
 checked against the timer on the routed layout with its SPEF (``make
 check-views``): every input's setup and hold and every output's
 clock-to-output, at SS, TT and FF, agree within 4.0 ps for every
-port group (``make check-views`` on release 1.2's top, run
-clean-signoff-7; 4.0 ps in release 1.1's run clean-signoff-4).
+port group (``make check-views`` on release 1.3's top, run
+clean-signoff-9; 4.0 ps in release 1.2's run clean-signoff-7).
 
 The clock-to-output tables of the models carry no timing derate, while
 their setup and hold tables do. A chip timer that applies the block's
@@ -154,15 +156,17 @@ path between the two as a single-cycle path and has no synchronizer
 between them. Inside the block, ``clk`` runs unloaded from a buffer at
 its pin to the middle of the strip and is balanced from there to every
 column, so the insertion delay seen at the pin is the same for every
-region. ``axi_clk`` runs beside the trunk out and back in buffers of its
+region. The eight tiles' ``clk`` pins have a tree of their own from the
+trunk's end and arrive within 3.3 ps of each other at SS, late edge
+(``make report-paths``, run clean-signoff-9). ``axi_clk`` runs beside the trunk out and back in buffers of its
 own and is trimmed to ``clk`` at the register block, within 9 ps at SS
 and FF on the flow's extraction. Both levels' clock trees are SLVT.
 
 The insertion delay from each clock pin to the port registers (the first
 register behind an input, the last ahead of an output), as the timer
-gives it on release 1.2's routed layout with the flow's extraction, one
+gives it on release 1.3's routed layout with the flow's extraction, one
 corner at a time, on the late edge (``make check-views``, run
-clean-signoff-7):
+clean-signoff-9):
 
 .. list-table::
    :header-rows: 1
@@ -179,111 +183,107 @@ clean-signoff-7):
      - ``axi_clk``
      - inputs
      - 70
-     - 773.6
-     - 766.2
-     - 779.1
-     - 13.0
+     - 687.1
+     - 680.4
+     - 691.1
+     - 10.7
    * - SS
      - ``axi_clk``
      - outputs
      - 23
-     - 776.7
-     - 773.6
-     - 778.5
-     - 4.9
+     - 688.1
+     - 685.6
+     - 691.1
+     - 5.5
    * - SS
      - ``clk``
      - inputs
      - 321
-     - 759.8
-     - 747.3
-     - 776.8
-     - 29.5
+     - 679.0
+     - 670.5
+     - 683.9
+     - 13.3
    * - SS
      - ``clk``
      - outputs
      - 74
-     - 761.9
-     - 750.8
-     - 774.3
-     - 23.5
+     - 688.4
+     - 678.7
+     - 700.2
+     - 21.5
    * - TT
      - ``axi_clk``
      - inputs
      - 70
-     - 605.8
-     - 601.6
-     - 609.8
-     - 8.2
+     - 544.1
+     - 540.5
+     - 546.5
+     - 6.0
    * - TT
      - ``axi_clk``
      - outputs
      - 23
-     - 606.1
-     - 601.6
-     - 608.5
-     - 6.9
+     - 543.5
+     - 541.8
+     - 544.5
+     - 2.8
    * - TT
      - ``clk``
      - inputs
      - 321
-     - 600.8
-     - 591.0
-     - 613.8
-     - 22.8
+     - 542.8
+     - 535.9
+     - 550.1
+     - 14.2
    * - TT
      - ``clk``
      - outputs
      - 74
-     - 599.1
-     - 592.0
-     - 614.5
-     - 22.5
+     - 548.5
+     - 540.4
+     - 563.3
+     - 22.9
    * - FF
      - ``axi_clk``
      - inputs
      - 70
-     - 512.2
-     - 504.8
-     - 518.4
-     - 13.6
+     - 464.5
+     - 460.2
+     - 468.3
+     - 8.1
    * - FF
      - ``axi_clk``
      - outputs
      - 23
-     - 510.7
-     - 504.8
-     - 513.6
-     - 8.9
+     - 462.6
+     - 460.3
+     - 464.2
+     - 3.9
    * - FF
      - ``clk``
      - inputs
      - 321
-     - 512.9
-     - 504.6
-     - 524.0
-     - 19.4
+     - 467.1
+     - 459.2
+     - 475.7
+     - 16.5
    * - FF
      - ``clk``
      - outputs
      - 74
-     - 509.4
-     - 504.2
-     - 526.8
-     - 22.6
+     - 471.0
+     - 462.5
+     - 495.1
+     - 32.6
 
-Release 1.2 adds 16 ``axi_clk`` registers on the input side (the AXI
-slave's upper half of the read data, behind ``s_axi_araddr``) and four
-``clk`` registers on the output side (the event counter's low four bits,
-which drive ``tau_data[55:52]``). Its means lie 2.4 to 7.7 ps above
-release 1.1's (``clk`` inputs at SS 756.9 ps in run clean-signoff-4),
-since the ECO keeps release 1.1's tree and the new wires near its trunk
-add coupling.
+The means lie below release 1.2's (``clk`` inputs at SS 759.8 ps in run
+clean-signoff-7), since the fresh layout has its own tree and the
+tiles' pins no longer sit in the register tree.
 
 Sign-off's own extraction reads the clock paths a few per cent slower.
 Its mean arrival at the ``clk`` registers, midway between the edges, is
-738.1, 587.3 and 504.4 ps at SS, TT and FF in release 1.2 (run
-clean-signoff-7; 730.8, 581.0 and 498.6 ps in release 1.1). Release 1.0
+664.6, 534.2 and 462.3 ps at SS, TT and FF in release 1.3 (run
+clean-signoff-9; 738.1, 587.3 and 504.4 ps in release 1.2). Release 1.0
 gave 1,046.8 ps at SS on the flow's extraction, so a chip tree balanced
 for release 1.0 must be balanced again. The models' clock-to-output
 includes this delay, and the chip's tree must balance the regionizer's
@@ -352,19 +352,19 @@ Measured at the ports
    * - tile latency, first candidate in to last tau out
      - 60 cycles
      - 57 cycles
-     - tile bench ``+test=latency``, clean-signoff-4
+     - tile bench ``+test=latency``, clean-signoff-9
    * - block latency, last region word in to last tau out
      - 84 cycles
      - 80 cycles
-     - top bench ``+test=latency``, clean-signoff-4
+     - top bench ``+test=latency``, clean-signoff-9
    * - sustained event interval
      - 24 cycles
      - 24 cycles
-     - ``+test=workload`` at both levels, clean-signoff-4
+     - ``+test=workload`` at both levels, clean-signoff-9
    * - claim arbiter loop, routed slack at SS with no timing exception
      - not negative
      - +139.3 ps, ``claimed[6]`` to ``claimed[12]`` of ``u_classifier.u_claim_arbiter``, 11 levels of logic
-     - ``make check-claim-loop``, clean-signoff-4
+     - ``make check-claim-loop``, clean-signoff-9
 
 Resets
 ======
@@ -396,16 +396,16 @@ north to south every 21.6 um for each rail.
    * - Figure
      - Value
    * - total power, workload activity at TT, 941 ps
-     - 184.5 mW
+     - 183.8 mW
    * - current in ``VDD`` and in ``VSS`` (the same)
-     - 264 mA
+     - 263 mA
    * - tiles and SRAMs
      - 159.6 mW, each tile at the 12.94 mW of its own workload run, each
        SRAM at its Liberty view and the 4 mW assumed
    * - the top's own logic
-     - 25.0 mW, of which 8.6 mW in its clock tree
+     - 24.2 mW, of which 8.6 mW in its clock tree
    * - leakage of the top's own logic at TT (the tiles' is in their figure)
-     - 1.24 mW
+     - 1.22 mW
    * - static drop, worst rail
      - 0.97% of the supply in the top (limit 2%), 0.23% in a tile (limit
        1%)
@@ -436,19 +436,19 @@ many cycles as the longest chain holds flip-flops.
      - of which in the tiles
      - Lockup latches
    * - 0
-     - 5,342
+     - 5,341
      - 4,296
      - 9
    * - 1
-     - 5,333
+     - 5,346
      - 4,304
      - 9
    * - 2
-     - 5,345
+     - 5,352
      - 4,304
      - 9
    * - 3
-     - 5,337
+     - 5,339
      - 4,304
      - 9
    * - 4
@@ -456,57 +456,54 @@ many cycles as the longest chain holds flip-flops.
      - 4,304
      - 9
    * - 5
-     - 5,349
+     - 5,346
      - 4,304
      - 9
    * - 6
-     - 5,341
+     - 5,343
      - 4,304
      - 9
    * - 7
-     - 5,349
+     - 5,341
      - 4,304
      - 9
    * - 8
-     - 5,331
+     - 5,338
      - 4,296
      - 9
    * - 9
-     - 5,338
+     - 5,344
      - 4,304
      - 9
    * - 10
-     - 5,326
+     - 5,362
      - 4,304
      - 9
    * - 11
-     - 5,361
+     - 5,341
      - 4,304
      - 9
    * - 12
-     - 5,357
+     - 5,335
      - 4,304
      - 9
    * - 13
-     - 5,339
+     - 5,346
      - 4,304
      - 9
    * - 14
-     - 5,375
+     - 5,350
      - 4,304
      - 9
    * - 15
-     - 5,338
+     - 5,337
      - 4,304
      - 9
 
 Chains are stitched by placement and, at the top, again by clock leaf
 once the tree is built, so their order is given only by the netlist
-that is delivered. The order differs from release 1.0's. Release 1.2's
-ECO puts its 64 new flip-flops into chains 11, 12 and 14 behind registers
-of release 1.1 (specification, Release 1.2 engineering change), so those
-three chains are 16, 16 and 32 flip-flops longer than in release 1.1, and
-chain 14 is the longest.
+that is delivered. The order differs from release 1.2's, since release
+1.3 is laid out afresh; chain 10 is the longest with 5,362 flip-flops.
 
 SRAM
 ====

@@ -2,6 +2,124 @@
 batanghari-tau: release notes
 =================================
 
+Release 1.3
+===========
+
+Release 1.3 is the hardened block at the commit tagged ``v1.3``. It has release 1.2's function, now in the RTL, model and
+testbench of record, and a top laid out afresh from that RTL with the
+flow of main on release 1.1's outline, floorplan and clock structure.
+Its layouts, views and figures come from run clean-signoff-9, a ``make
+signoff`` in a new checkout with an empty build folder on commit
+0954109 (SIGNOFF PASS with 27 checks in the tile and
+29 in the top, every check of the project's own passed),
+followed by ``signoff run --release`` on that build for both levels at
+commit 35086ec (run release-4: SIGNOFF PASS, tile 28 and top 30 checks, nothing open, the record's 16 figures equal at each). The
+commits after 0954109 change only documents and the sign-off
+record. CI runs on the release commit from an empty build folder and an empty
+home folder, and its result is recorded in the commit after it.
+
+Changes
+-------
+
+- The event number and ``EVENT_COUNT`` are part of the RTL, model and
+  top bench. ``rtl/`` equals release 1.2's patched copy file for file,
+  so the function at the ports is release 1.2's. The top's vectors are
+  in ``tests/cases/top``; the count bench, its controls and the wrap
+  proof run as ``make check-event-count``, ``check-event-count-controls``
+  and ``wrap-proof``. ``eco/``, the ECO's sign-off configuration and
+  ``make signoff-1.1`` left main; they stay at release 1.2's commit.
+- The top is signed off with its own configuration, whose goals file
+  holds this release's targets: setup at SS at least +30 ps, hold at FF
+  not negative, ``clk`` insertion at most 800 ps, power at most 185.7 mW.
+- The top is laid out afresh: a new netlist, placement, tree, routing,
+  GDS, SPEF and timing models. Its outline, pins, floorplan and clock
+  structure are release 1.1's, with one change below. Every pin of the
+  LEF abstract has release 1.2's layer, size and place, since the
+  floorplan now places the pins from a table of release 1.2's pins.
+- The tiles' ``clk`` pins have a clock tree of their own, a binary tree
+  from the trunk's end with equal buffers and wire to every pin, sized on
+  an extraction with the kit's via resistances (specification, Tile clock
+  tree). The pins now arrive within 3.3 ps of each other at SS
+  (late edge), against 30.0 ps in releases 1.1 and 1.2.
+- The scan chains are stitched anew: 16 chains of 5,335 to
+  5,362 flip-flops (integration notes, Scan). A pattern set made
+  for release 1.2 must be written again from this netlist.
+- The tile is not touched: its GDS, LEF, timing models, netlist, SPEF
+  and SDCs are release 1.2's (and 1.1's), byte for byte.
+- The top bench ends a failed run with a non-zero exit.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top 1.3
+     - Top 1.2
+   * - sign-off (runs clean-signoff-9 and clean-signoff-7)
+     - SIGNOFF PASS, 29 checks, release 1.3's goals among them
+     - SIGNOFF PASS, 30 checks, the frozen table and the ECO's goals
+       among them
+   * - setup slack at SS, 941 ps
+     - +62.3 ps
+     - +66.8 ps
+   * - hold slack at FF
+     - +11.9 ps
+     - +11.9 ps
+   * - ``clk`` insertion delay to the port registers, SS, late edge
+       (inputs, outputs)
+     - 679.0 ps, 688.4 ps
+     - 759.8 ps, 761.9 ps
+   * - port registers from their clock's mean (bar 47.1 ps)
+     - 26.4 ps
+     - 15.0 ps
+   * - tiles' ``clk`` pins, SS, late edge, max minus min
+     - 3.3 ps
+     - 30.0 ps
+   * - clock slew at register pins, TT (limit 60 ps)
+     - 21.4 ps
+     - 41.7 ps
+   * - hold buffers in the final netlist
+     - 5,737
+     - 6,415
+   * - power, workload at TT (clock tree)
+     - 183.8 mW (8.6 mW)
+     - 183.9 mW (8.6 mW)
+   * - static drop, worst rail (limit)
+     - 0.97% (2%)
+     - 0.97% (2%)
+   * - flat timing across the hierarchy, setup and hold
+     - +8.0 ps, +8.9 ps
+     - +8.0 ps, +11.0 ps
+   * - latency (bound), event interval
+     - 80 cycles (84), 24 cycles
+     - 80 cycles (84), 24 cycles
+   * - line and branch coverage; mutants caught, all and control
+     - 99.3% and 97.0%; 96.7% and 95%
+     - 99.3% and 97.0%; 96.7% and 95%
+
+The tile's figures are those of releases 1.1 and 1.2. The run record
+*Release 1.3 top layout* has the layout's runs, the clock tree's trials
+and a before-and-after table against clean-signoff-7.
+
+Known limitations
+-----------------
+
+The limitations of release 1.1 below still hold, except the coupling of
+release 1.2's ECO wires onto the ``clk`` trunk and the repair held to
+violating nets, which a fresh layout removes. In addition:
+
+- The tiles' clock tree is balanced on an extraction with the kit's via
+  resistances, as sign-off extracts; the flow's own extraction reads the
+  same pins 8.4 ps apart. Its long nets keep slews up to 83 ps
+  at SS, and TT is not balanced on its own.
+- Paths between the tiles and the top get less clock reconvergence
+  credit than under release 1.2's tree, since the tiles' pins share only
+  the trunk with the top's registers.
+- ``EVENT_COUNT``'s bits 31:16 are seen set only in the count bench.
+
+
 Release 1.2
 ===========
 

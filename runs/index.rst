@@ -620,6 +620,80 @@ cells.
      - 
      - 
      - ``eco-1.rst``, ``excerpts/*.release-3.txt``
+   * - layout-13d to layout-13k
+     - top, folded RTL, development build
+     - clock, route and ECO stages of the tiles' own clock tree and its
+       sizing (eight trials)
+     - +22.1 to +63.6 (flow)
+     - 0
+     - +12.0 to +12.6 (flow, FF)
+     - 
+     - 0
+     - 
+     - ``top-layout-13.rst``
+   * - dev13
+     - top, commit 3a209e6, development build
+     - whole sign-off, SIGNOFF PASS; tiles' pins 16.1 ps apart on its
+       extraction
+     - +58.5
+     - 0
+     - +12.0 (FF)
+     - 
+     - 0
+     - 10,755
+     - ``top-layout-13.rst``
+   * - clean-signoff-8
+     - tile and top, commit d5b7cfb
+     - ``make signoff`` from a clean checkout, stopped after the top
+       failed electrical (five outputs with no buffer)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``top-layout-13.rst``
+   * - clean-signoff-9
+     - tile, commit 0954109
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +38.5
+     - 0
+     - +10.9 (FF)
+     - 
+     - 0
+     - 8,292.0
+     - ``top-layout-13.rst``, ``excerpts/tau_tile.signoff-9.txt``
+   * - clean-signoff-9
+     - top, release 1.3, commit 0954109
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS with release
+       1.3's goals
+     - +62.3
+     - 0
+     - +11.9 (FF)
+     - 
+     - 0
+     - 10,517.3
+     - ``top-layout-13.rst``, ``excerpts/batanghari_tau.signoff-7.txt``
+   * - release-4
+     - tile and release 1.3's top, on the build of clean-signoff-9
+     - ``signoff run --release`` at commit 35086ec, SIGNOFF PASS
+     - +38.5 and +62.3
+     - 0
+     - +10.9 and +11.9 (FF)
+     - 
+     - 
+     - 
+     - ``top-layout-13.rst``, ``excerpts/*.release-4.txt``
+   * - tile-account-1
+     - tile, release 1.2's synthesis and sign-off power run
+     - cells, area, registers and workload power by unit; nothing built
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,213.7 (synthesis)
+     - ``tile-account-1.rst``
 
 The project's own checks were run on the same state: the scan shift
 simulation passes through all 16 chains of the tile (666 cycles) and of
