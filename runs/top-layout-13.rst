@@ -255,3 +255,10 @@ The port registers lie further from their clock's mean than in release
 1.2 (26.4 against 15.0 ps), within the sign-off bar; the fresh tree was
 not trimmed for them. Flat hold fell to +8.9 ps at the top level,
 inside the tiles it stays +11.0 ps.
+
+CI
+==
+
+``.ci/run`` on release commit 00974a0, in a new checkout with an empty
+build folder and an empty home folder: 15 steps passed in 923 s (four
+lanes; the longest, the top bench with its mutants).
