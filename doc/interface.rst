@@ -375,9 +375,10 @@ Transfers
 
 The slave handles one transfer at a time. A write needs both the
 address and the data; the slave takes them together and raises
-``AWREADY`` and ``WREADY`` in the same cycle. A write and a read that
-are both presented in the same cycle are served write first, so the read
-returns the new value. During an apply the write is held, as below, and
+``AWREADY`` and ``WREADY`` in the same cycle. A write counts as presented
+once both ``AWVALID`` and ``WVALID`` are high, and until then a read is
+served first. A write and a read that are both presented in the same
+cycle are served write first, so the read returns the new value. During an apply the write is held, as below, and
 the read presented with it is served first. A write that reaches the
 register file during an apply is held (``AWREADY`` and ``WREADY`` stay
 low) until the apply ends; reads are served during an apply. A write of ``APPLY`` during an apply is
@@ -395,7 +396,9 @@ stale word reaches a tile, since reads follow the count tables. While
 ``rst_n`` is low, region words are dropped. The merge takes ``rst_n``
 through two registers, so an event that is leaving when the reset comes
 gives up to two more words after the first ``clk`` edge that samples
-``rst_n`` low, with their event number, and stays incomplete.
+``rst_n`` low, with their event number. An event with at most two words
+left so completes, with ``tau_last`` on its 12th word, and one with more
+left stays incomplete.
 ``tau_valid`` is low from the third such edge until the first event after
 the reset leaves.
 ``AWREADY`` and ``ARREADY`` are low from the second ``axi_clk`` cycle

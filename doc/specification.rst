@@ -337,8 +337,13 @@ stored one are dropped and counted in ``CUT_CANDIDATES``.
 If slot ``k mod 16`` still holds an event that has not been read, event
 ``k`` is cut: its words are dropped, ``CUT_EVENTS`` counts it, and it
 takes its turn later as an empty region-event, so the regions stay
-aligned. A slot remembers one cut event; a region that runs 32 events
-ahead of the slowest loses alignment until the next core reset.
+aligned. A slot holds its event until the last cycle of the event's read
+phase, and the test is made when event ``k``'s first word has passed the
+port register and the word register, two cycles after the port. Event
+``k``'s first word so finds the slot free if it is at the port 40 cycles
+before the first tau word of the event in that slot, or later. A slot
+remembers one cut event; a region that runs 32 events ahead of the
+slowest loses alignment until the next core reset.
 
 The SRAM has one port. During a read phase the reads take the odd
 cycles and the writes the even ones; outside it, writes take any cycle.
