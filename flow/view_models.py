@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import gzip
+import math
 import pathlib
 import re
 import statistics
@@ -11,6 +12,7 @@ DATA_SLEW = 40.0
 LOAD = 10.0
 LIMIT_PS = 5.0
 LIMIT_SHARE = 0.02
+SHIFT_CORNERS = ("ss", "ff")
 
 GROUPS = {
     "tau_tile": [
@@ -217,6 +219,13 @@ def prepare(args):
     return 0
 
 
+def finite_number(text):
+    value = float(text)
+    if not math.isfinite(value):
+        raise ValueError
+    return value
+
+
 def read_rows(path):
     if not path.is_file():
         raise ValueError(f"no {path}")
@@ -232,11 +241,16 @@ def read_rows(path):
         fields = line.split()
         try:
             if fields[0] in ("setup", "hold", "output_max", "output_min") and len(fields) == 5:
-                values[tuple(fields[:4])] = float(fields[4])
+                values[tuple(fields[:4])] = finite_number(fields[4])
             elif fields[0] == "latency" and len(fields) == 7:
-                registers.append((fields[1], fields[2], fields[3], fields[4], float(fields[5]), float(fields[6])))
+                registers.append((*fields[1:5], finite_number(fields[5]), finite_number(fields[6])))
             elif fields[0] in ("source", "unannotated"):
                 info[fields[0]] = fields[1:]
+            elif fields[0] == "clock" and len(fields) == 6:
+                info.setdefault("clocks", {})[fields[1]] = tuple(finite_number(field) for field in fields[2:])
+            elif fields[0] == "input_delay" and len(fields) == 8:
+                info.setdefault("input delays", {})[fields[1]] = \
+                    (fields[2], *(finite_number(field) for field in fields[3:7]), fields[7])
             else:
                 raise ValueError
         except (ValueError, IndexError):
@@ -250,6 +264,54 @@ def group_of(design, port):
         if re.match(pattern, name):
             return group
     return None
+
+
+def scan_enable_budget(corner, values, info, failures):
+    # the rows launch scan_en at the ideal clock edge with no uncertainty, so
+    # their worst setup and hold plus the uncertainty give the window at the
+    # pin; the SDC launches it at the reference register's clock arrival
+    # (late for setup, early for hold) plus the input delay
+    port = "scan_en"
+    if port not in info.get("input delays", {}):
+        failures.append(f"{port} {corner} shift: no input delay in the session's rows")
+        return [], None
+    reference, delay_max, delay_min, late, early, pin = info["input delays"][port]
+    clocks = info.get("clocks", {})
+    rows = []
+    for clock in ("clk", "axi_clk"):
+        if clock not in clocks or reference not in clocks:
+            failures.append(f"{port} {corner} shift: no period or uncertainty of {clock} and {reference}")
+            continue
+        period, rise, setup_margin, hold_margin = clocks[clock]
+        if (period, rise) != clocks[reference][:2]:
+            failures.append(f"{port} {corner} shift: {clock} and {reference} have different edges, "
+                            f"so the {clock} rows do not time a launch from {reference}")
+            continue
+        worst = {}
+        for check in ("setup", "hold"):
+            for edge in ("rise", "fall"):
+                key = (check, clock, port, edge)
+                if key not in values:
+                    failures.append(f"{port} {corner} shift: no row {' '.join(key)}")
+                    continue
+                worst[check] = max(worst.get(check, -math.inf), values[key])
+        if len(worst) != 2:
+            continue
+
+        setup = worst["setup"] + setup_margin
+        hold = worst["hold"] + hold_margin
+        setup_slack = period - setup - (late + delay_max)
+        hold_slack = early + delay_min - hold
+        figures = [period, setup, hold, setup + hold, period - setup - hold, setup_slack, hold_slack]
+        rows.append((corner, clock, figures))
+        if setup_slack < 0:
+            failures.append(f"{port} {corner} {clock} shift: setup slack {setup_slack:.1f} ps "
+                            f"with input delay {delay_max:.1f} ps from {reference} at {late:.1f} ps")
+        if hold_slack < 0:
+            failures.append(f"{port} {corner} {clock} shift: hold slack {hold_slack:.1f} ps "
+                            f"with input delay {delay_min:.1f} ps from {reference} at {early:.1f} ps")
+    note = f"{corner:<6} {reference:<8} {delay_max:>9.1f} {delay_min:>9.1f} {late:>8.1f} {early:>8.1f}  {pin}"
+    return rows, note
 
 
 def compare(args):
@@ -348,9 +410,19 @@ def compare(args):
     if args.shift:
         lines += ["", "scan_en, worst edge, ps: model and layout in the views' constraints, layout in the shift mode", "",
                   f"{'corner':<6} {'clock':<8} {'check':<6} {'model':>8} {'layout':>8} {'shift':>8}"]
+    budget_rows = []
+    budget_notes = []
     for design, corner, shift_path in args.shift or []:
         try:
-            shift_values, _, _ = read_rows(pathlib.Path(shift_path))
+            shift_values, _, shift_info = read_rows(pathlib.Path(shift_path))
+        except ValueError as error:
+            failures.append(f"{design} {corner} shift: {error}")
+            continue
+        rows, note = scan_enable_budget(corner, shift_values, shift_info, failures)
+        budget_rows += rows
+        if note:
+            budget_notes.append(note)
+        try:
             pair = [item[2:] for item in args.pair if item[:2] == [design, corner]]
             if not pair:
                 raise ValueError("no model and layout rows of the same corner")
@@ -365,6 +437,22 @@ def compare(args):
                     found = [values[key] for key in values if key[:3] == (check, clock, "scan_en")]
                     figures.append(f"{max(found):>8.1f}" if found else f"{'none':>8}")
                 lines.append(f"{corner:<6} {clock:<8} {check:<6} {' '.join(figures)}")
+
+    # scan_en against the shift period
+    for corner in SHIFT_CORNERS:
+        for clock in ("clk", "axi_clk"):
+            if not any(row[:2] == (corner, clock) for row in budget_rows):
+                failures.append(f"scan_en {corner} {clock} shift: no figures")
+    lines += ["", "scan_en in the shift mode, ps: setup and hold at the pin with the clock uncertainty, "
+              "the window is their sum and the spare time the period less the window", "",
+              f"{'corner':<6} {'clock':<8} {'period':>7} {'setup':>7} {'hold':>7} {'window':>7} {'spare':>7} "
+              f"{'setup slack':>11} {'hold slack':>10}"]
+    for corner, clock, figures in budget_rows:
+        lines.append(f"{corner:<6} {clock:<8} " + " ".join(f"{figure:>7.1f}" for figure in figures[:5]) +
+                     f" {figures[5]:>11.1f} {figures[6]:>10.1f}")
+    lines += ["", "scan_en input delays of the shift mode and the clock arrival at their reference register, ps", "",
+              f"{'corner':<6} {'clock':<8} {'delay max':>9} {'delay min':>9} {'late':>8} {'early':>8}  register"]
+    lines += budget_notes
 
     lines.append("")
     if failures:

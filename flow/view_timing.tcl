@@ -100,9 +100,22 @@ foreach command $dropped {
   rename $command sdc_$command
   proc $command {args} {}
 }
+
+# the SDC's input delays and clock uncertainty are kept for the free inputs
+set sdc_input_delays {}
+set sdc_uncertainties {}
+proc set_input_delay {args} {
+  lappend ::sdc_input_delays $args
+}
+rename set_clock_uncertainty sdc_set_clock_uncertainty
+proc set_clock_uncertainty {args} {
+  lappend ::sdc_uncertainties $args
+  sdc_set_clock_uncertainty {*}$args
+}
+
 set ::clock_tree_built 0
 read_sdc $::env(SDC)
-foreach command $dropped {
+foreach command [list {*}$dropped set_clock_uncertainty] {
   rename $command {}
   rename sdc_$command $command
 }
@@ -224,6 +237,98 @@ foreach clock [all_clocks] {
         }
       }
     }
+  }
+}
+
+# budgets of the free inputs as the SDC gives them; their reference register
+# is picked again here, because at_mean_arrival picks none while the SDC is
+# read without a clock tree
+if {[info exists ::env(FREE_INPUTS)]} {
+  if {[info commands at_mean_arrival] eq ""} {
+    error "view timing: $::env(SDC) defines no at_mean_arrival"
+  }
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set uncertainty {setup {} hold {}}
+    foreach call $sdc_uncertainties {
+      set checks {setup hold}
+      set values {}
+      foreach word $call {
+        switch -- $word {
+          -setup { set checks setup }
+          -hold { set checks hold }
+          default { lappend values $word }
+        }
+      }
+      if {[llength $values] != 2 || ![string is double -strict [lindex $values 0]]} {
+        error "view timing: set_clock_uncertainty $call not understood"
+      }
+      lassign $values value objects
+      if {$name ni [lmap object $objects {get_name $object}]} { continue }
+      foreach check $checks {
+        dict set uncertainty $check $value
+      }
+    }
+    if {[dict get $uncertainty setup] eq "" || [dict get $uncertainty hold] eq ""} {
+      error "view timing: $::env(SDC) gives $name no setup and hold uncertainty"
+    }
+    lappend lines "clock $name [figure [get_property $clock period]]\
+ [figure [sta::time_sta_ui [lindex [$clock waveform] 0]]]\
+ [figure [dict get $uncertainty setup]] [figure [dict get $uncertainty hold]]"
+  }
+
+  foreach port $::env(FREE_INPUTS) {
+    set delays {}
+    set reference_clock ""
+    foreach call $sdc_input_delays {
+      set sides {max min}
+      set clock ""
+      set values {}
+      for {set index 0} {$index < [llength $call]} {incr index} {
+        set word [lindex $call $index]
+        if {[string is double -strict $word]} {
+          lappend values $word
+          continue
+        }
+        switch -- $word {
+          -clock { set clock [lindex $call [incr index]] }
+          -reference_pin { incr index }
+          -max { set sides max }
+          -min { set sides min }
+          -add_delay {}
+          default {
+            if {[string match -* $word]} {
+              error "view timing: set_input_delay $call not understood"
+            }
+            lappend values $word
+          }
+        }
+      }
+      if {[llength $values] != 2} {
+        error "view timing: set_input_delay $call not understood"
+      }
+      lassign $values value objects
+      if {$port ni [lmap object $objects {get_full_name $object}]} { continue }
+      set clock [get_name [get_clocks $clock]]
+      if {$reference_clock ne "" && $clock ne $reference_clock} {
+        error "view timing: $port has input delays on $reference_clock and on $clock"
+      }
+      set reference_clock $clock
+      foreach side $sides {
+        dict set delays $side $value
+      }
+    }
+    if {![dict exists $delays max] || ![dict exists $delays min]} {
+      error "view timing: $::env(SDC) gives $port no max and min input delay"
+    }
+    set reference [at_mean_arrival $reference_clock]
+    if {![dict exists $reference -reference_pin]} {
+      error "view timing: at_mean_arrival $reference_clock gives no reference pin"
+    }
+    set pin [dict get $reference -reference_pin]
+    lappend lines "input_delay $port $reference_clock [figure [dict get $delays max]]\
+ [figure [dict get $delays min]] [figure [get_property $pin arrival_max_rise]]\
+ [figure [get_property $pin arrival_min_rise]] [get_full_name $pin]"
   }
 }
 

@@ -162,7 +162,8 @@ check-claim-loop:
 
 # timing models for integration against the routed layouts they came from,
 # each level, corner and source in a session of its own; the top is timed
-# flat, and scan_en also in the shift mode
+# flat, and scan_en also in the shift mode, where it must meet setup and hold
+# at SS and FF under the shift SDC's own input delays
 VIEWS_DIR ?= $(CHECKS_DIR)/views
 VIEW_LEVELS ?= $(TILE) $(TOP)
 VIEW_CHECK_CORNERS ?= ss tt ff
