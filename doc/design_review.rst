@@ -17,7 +17,9 @@ specification's ECO section before the RTL patch was written (E1 to
 E13). Since release 1.3 the event number is part of the top bench, so
 those rows name its runs as ``top:NAME`` too. The tiles' own clock tree of
 release 1.3 (C9) was read before its sign-off by an engineer who had no
-part in it.
+part in it. B6 was found on release 1.3, and its fix was read in the
+interface specification and the specification by an engineer who had no
+part in it, before release 1.4's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -213,6 +215,32 @@ part in it.
        response. Exactly one response each, SLVERR with read data 0 and
        the reset value where the reset came first, OKAY otherwise, and
        no hang. It failed at the one offset before the fix
+   * - B6
+     - After B5's fix the AXI4-Lite port still took transfers after the
+       first ``clk`` edge that samples ``rst_n`` low: the slave decided
+       its registered readies from a copy of ``rst_n`` two ``clk``
+       registers late, so a read or write presented around the reset was
+       taken one to three ``clk`` edges after that edge and answered
+       SLVERR, while the register file was already in reset.
+     - medium
+     - The slave reads ``rst_n`` at the pin when it decides a ready, so it
+       raises none at an edge that samples ``rst_n`` low. A ready raised
+       one ``clk`` edge before a reset edge that falls midway between
+       ``axi_clk`` edges cannot be withdrawn within its 1,000 ps output
+       budget, so the register file's copy of ``rst_n`` takes one more
+       register and the register file performs that transfer (OKAY)
+       before it enters reset. SLVERR is gone. A later read of the plan
+       (F1 to F9) asked for edges counted from one defined edge, the
+       response cleared by ``s_axi_aresetn``, the timed ``rst_n`` input
+       and the rising side; the interface specification (Resets) now
+       states them. No fault was shown in the reset of the tiles after an
+       apply that follows a reset (F8).
+     - ``top:reset_axi``: a read and then a write presented in each
+       ``clk`` cycle from six before to six after the reset edge, at both
+       phases of ``axi_clk``, and the earlier sweeps with the new
+       outcomes. It failed on release 1.3's RTL (98 rules broken). The
+       register file asserts that no request is pending while its copy of
+       ``rst_n`` is low, which fails on a copy without the extra register
    * - C1
      - The ``axi_clk`` trim, made on placement estimates, did not hold
        once routed: ``axi_clk`` came out 54.2 ps late against the

@@ -379,9 +379,13 @@ eight streams with the first word of one common crossing, since the
 streams carry no event number, and must not finish an event that the
 reset cut short.
 
-An AXI4-Lite transfer that the register file has not performed by the
-first ``clk`` edge that samples ``rst_n`` low completes once, with
-SLVERR and read data 0, and changes no register.
+The AXI4-Lite port takes no transfer at an ``axi_clk`` edge after the
+first ``clk`` edge that samples ``rst_n`` low, except one at the next
+``axi_clk`` edge when that ``clk`` edge falls midway between two
+``axi_clk`` edges. Every transfer taken is performed and answered OKAY,
+and the reset then returns the registers to their reset values. A
+master that holds a transfer valid across the reset has it taken after
+the reset.
 
 Power
 =====

@@ -355,7 +355,7 @@ ignore writes. ``APPLY`` starts an apply only when byte 0 is written
 
 Reads of unmapped addresses return 0 and writes to them are ignored,
 both with response OKAY. ``WSTRB`` selects the bytes written. Every
-response is OKAY except the case given under resets.
+response is OKAY.
 
 ``BORDER_WINDOW`` and the tile registers take effect at the next apply.
 Until the first apply after a core reset, the feeders and tiles use the
@@ -368,7 +368,8 @@ and ``ARREADY`` both high). The value counts every event whose last word
 before that ``axi_clk`` edge. An event whose last word is at the port in
 the ``clk`` cycle that begins at that edge, or later, is not counted. The
 low four bits of the value therefore equal bits 55:52 of the next word
-with ``tau_last`` at the port, from that cycle on.
+with ``tau_last`` at the port, from that cycle on, unless a core reset
+comes first.
 
 Transfers
 ---------
@@ -401,14 +402,31 @@ left so completes, with ``tau_last`` on its 12th word, and one with more
 left stays incomplete.
 ``tau_valid`` is low from the third such edge until the first event after
 the reset leaves.
-``AWREADY`` and ``ARREADY`` are low from the second ``axi_clk`` cycle
-after ``rst_n`` falls until it rises. The register file performs no
-transfer from the first ``clk`` edge that samples ``rst_n`` low at the
-pins. A transfer taken before ``AWREADY`` and ``ARREADY`` fall that the
-register file has not performed by that edge completes once, with
-response SLVERR (read data 0), and changes no register. One performed
-earlier completes with OKAY, and the reset then returns its register to
-the reset value.
+The slave raises ``AWREADY`` and ``WREADY``, or ``ARREADY``, at an
+``axi_clk`` edge only if that edge samples ``rst_n`` high, and the
+transfer is taken at the next ``axi_clk`` edge. ``rst_n`` is a timed
+input with the budget given in the integration notes, with no exception,
+and the slave and the core's first reset register sample it at the same
+edge. Let E be the first ``clk`` edge that samples ``rst_n`` low, and R
+the first edge after E that samples it high. When E is an ``axi_clk`` edge,
+no transfer is taken after E. When E falls midway between two
+``axi_clk`` edges, a ready raised at the ``axi_clk`` edge before E
+cannot be withdrawn, because its 1,000 ps output budget ends 59 ps
+before E, so one transfer can still be taken at E+1. No transfer is
+taken at a later ``axi_clk`` edge until the reset ends. The register
+file performs a transfer one ``clk`` edge after it is taken. It stays
+out of reset until it has performed every transfer taken, the last at
+E+2, and takes its reset values from E+3 to R+2. A transfer taken before
+the reset thus completes once with OKAY (unless ``s_axi_aresetn`` clears
+its response first, as below), a read returns the value from before the
+reset, and the reset then returns the register to its reset value. A
+read presented with a write that is taken just before the reset is taken
+after the reset and returns the reset value. After the reset, the first
+transfer can be taken at the ``axi_clk`` edge after the first
+``axi_clk`` edge that samples ``rst_n`` high, and is performed at R+3 or
+later. A transfer held valid across the reset is taken then. ``rst_n``
+ends an apply in progress, and a write of ``APPLY`` held during it is
+taken after the reset in the same way.
 
 A reset clears each ingress's framing. The first word that comes after
 ``rst_n`` rises starts a region-event, whatever the stream sent during the
@@ -423,7 +441,8 @@ the rest of that event afterwards.
 numbering included. A transfer that the register file has not performed
 by the first ``axi_clk`` edge that samples ``s_axi_aresetn`` low, that
 edge included, is abandoned and gets no response, whatever ``rst_n``
-does. A write that the register file has performed stays written.
+does. A write that the register file has performed stays written, and
+its response, if not yet given, is cleared with the handshake state.
 
 Both resets together act as each alone.
 

@@ -433,8 +433,8 @@ Register block
 The register block in the west column holds the AXI4-Lite slave
 (``tau_axi_slave``, on ``axi_clk``) and the register file
 (``tau_register_file``, on ``clk``). The slave hands each transfer to the
-register file, which performs it and returns a response: an error flag,
-a flag for a read of ``ID``, and 32 bits of read data, all 0 for SLVERR.
+register file, which performs it and returns a response: a flag for a
+read of ``ID`` and 32 bits of read data.
 The register file's read multiplexer decodes ``EVENT_COUNT`` at 0x010 and
 takes the event counter's 32 bits as they are; every other register
 fills only the low 16 bits. The slave takes the low half of the read data
@@ -573,15 +573,27 @@ the west edge and pipelined to each tile's ``rst_n`` port, which registers
 it again. Every clock gate is open while its domain's reset is asserted,
 so the reset reaches gated registers.
 
+The AXI slave reads ``rst_n`` at the pin when it decides to raise a
+ready, at the same edge as the edge register samples it, so it raises
+none at an edge that samples ``rst_n`` low. A ready raised one ``clk``
+edge before that still completes at the next ``axi_clk`` edge, and the
+register file performs that transfer a ``clk`` edge later. Its copy of
+``rst_n`` is therefore registered once more than the core's, so it takes
+its reset values at the third edge after the first edge that samples
+``rst_n`` low, after the last transfer.
+
 The merge takes its own copy of ``rst_n``, registered from the same edge
-register, in the same cycle, as the register file's, and resets the event
-counter with it. The register file serves a transfer only while its copy
-and the edge register are both high, so it serves no read while the
-counter is still in reset: it stops at the first edge that samples
-``rst_n`` low, before the count is cleared, and starts again in the cycle
-in which the counter leaves its reset. ``s_axi_aresetn`` resets
-``read_high`` with the slave's other read data registers and leaves the
-count as it is.
+register, in the same cycle, as the core's copy, and resets the event
+counter with it. Let E be the first ``clk`` edge that samples ``rst_n``
+low and R the first edge after E that samples it high. The counter is
+reset at the edges from E+2 to R+1. The register file performs a
+transfer one ``clk`` edge after the slave takes it. The last read before
+the reset is performed at E+2 at the latest (E+1 when E is an
+``axi_clk`` edge) and takes the count from before that edge clears it.
+No read is performed from E+3 to R+2, and the first one after the reset
+at R+3, the register file's first edge out of reset, or later. ``s_axi_aresetn``
+resets ``read_high`` with the slave's other read data registers and
+leaves the count as it is.
 
 The event counter has a clock gate of its own, the project's wrapper as
 every gate is. Its enable is ``tau_last`` from the root node's output
@@ -897,5 +909,8 @@ of the design review: commit 079c6de clears each ingress's framing at a
 core reset (B2), and commit abd14b9 makes the register file refuse a
 transfer from the first edge that samples ``rst_n`` low (B5). The event
 number and ``EVENT_COUNT`` were later added to the top's RTL as a new
-function (release notes, Release 1.2). The tile's RTL has not changed
+function (release notes, Release 1.2). Release 1.4 replaced B5's
+refusal: the slave raises no ready at an edge that samples ``rst_n``
+low, and the register file stays out of reset until it has performed
+the last transfer taken (B6). The tile's RTL has not changed
 since the freeze.

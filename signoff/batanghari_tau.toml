@@ -54,8 +54,8 @@ reason = "every register is at most 16 bits wide and word aligned, so address bi
 
 [[allow]]
 what = "constant_output"
-names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "the only responses are OKAY and SLVERR, whose bit 0 is 0"
+names = ["s_axi_bresp[0]", "s_axi_bresp[1]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
+reason = "every transfer that the slave takes is performed, so every response is OKAY (00)"
 
 [[allow]]
 what = "constant_output"

@@ -250,9 +250,8 @@ module batanghari_tau_tb;
   int           result_start     [RESULT_RING];
   int           result_response  [RESULT_RING];
   int           result_first_valid [RESULT_RING];
-  int           skipped_compares;
-  int           error_responses;
   int           transfer_cycles;
+  int           edge_takes;
 
   // values seen at the last rising axi_clk edge
   bit           seen_aw;
@@ -271,7 +270,8 @@ module batanghari_tau_tb;
   // protocol checker state
   bit           axi_checking;
   int           axi_reset_age;
-  int           core_reset_axi_age;
+  logic         axi_edge_rst_n;
+  bit           listing;
   int           writes_outstanding;
   int           reads_outstanding;
   int           transfer_count [2];
@@ -490,20 +490,13 @@ module batanghari_tau_tb;
     applied = 1'b1;
   endtask
 
-  task automatic judge_response(input axi_request_t request, input bit is_read,
-                                input logic [1:0] resp, input logic [31:0] data,
+  task automatic judge_response(input axi_request_t request, input bit is_read, input logic [1:0] resp,
                                 input int handshake, input int first_valid);
-    bit overlap;
-    overlap = handshake < core_reset_fall + RESET_SETTLE && core_reset_fall <= first_valid;
-    if (resp !== RESP_OKAY && resp !== RESP_SLVERR)
-      fail($sformatf("response %b to the %s of 0x%03h", resp, is_read ? "read" : "write", request.address));
-    if (resp === RESP_SLVERR && !overlap)
-      fail($sformatf("SLVERR to the %s of 0x%03h (line %0d), taken in cycle %0d, answered in %0d, rst_n last fell in %0d",
-                     is_read ? "read" : "write", request.address, request.line, handshake, first_valid,
-                     core_reset_fall));
-    if (resp === RESP_SLVERR) error_responses++;
-    if (is_read && resp === RESP_SLVERR && data !== 32'h0)
-      fail($sformatf("SLVERR read of 0x%03h returned data %08h, not 0", request.address, data));
+    string name;
+    name = is_read ? "read" : "write";
+    if (resp !== RESP_OKAY)
+      rule_fail($sformatf("response %b to the %s of 0x%03h (line %0d), taken in cycle %0d, answered in %0d, rst_n last fell in %0d, expected OKAY",
+                          resp, name, request.address, request.line, handshake, first_valid, core_reset_fall));
   endtask
 
   // EVENT_COUNT for a read taken at the axi_clk edge of this cycle: the events
@@ -566,7 +559,7 @@ module batanghari_tau_tb;
         result_resp[index] = seen_bresp;
         result_response[index] = seen_cycle;
         result_first_valid[index] = seen_b_first;
-        judge_response(request, 1'b0, seen_bresp, '0, handshake, seen_b_first);
+        judge_response(request, 1'b0, seen_bresp, handshake, seen_b_first);
       end
       if (read_taken && !read_done && seen_r) begin
         read_done = 1'b1;
@@ -574,7 +567,7 @@ module batanghari_tau_tb;
         result_read_data[index] = seen_rdata;
         result_response[index] = seen_cycle;
         result_first_valid[index] = seen_r_first;
-        judge_response(request, 1'b1, seen_rresp, seen_rdata, read_handshake, seen_r_first);
+        judge_response(request, 1'b1, seen_rresp, read_handshake, seen_r_first);
       end
       if (!write_taken && seen_aw) begin
         write_taken = 1'b1;
@@ -611,15 +604,10 @@ module batanghari_tau_tb;
       expected_data = 32'(count);
       count_reads++;
     end
-    if (!abandoned && request.compare) begin
-      if (result_resp[index] !== RESP_OKAY) begin
-        skipped_compares++;
-      end else if ((result_data[index] & request.mask) !== (expected_data & request.mask)) begin
-        fail($sformatf("read of 0x%03h (stimulus line %0d, taken in cycle %0d): expected %08h, got %08h, mask %08h",
-                       request.address, request.line, result_handshake[index], expected_data,
-                       result_data[index], request.mask));
-      end
-    end
+    if (!abandoned && request.compare && (result_data[index] & request.mask) !== (expected_data & request.mask))
+      fail($sformatf("read of 0x%03h (stimulus line %0d, taken in cycle %0d): expected %08h, got %08h, mask %08h",
+                     request.address, request.line, result_handshake[index], expected_data,
+                     result_data[index], request.mask));
   endtask
 
   initial begin : axi_master
@@ -679,8 +667,6 @@ module batanghari_tau_tb;
 
   always @(posedge axi_clk) begin
     seen_cycle = cycle;
-    if (rst_n === 1'b0) core_reset_axi_age++;
-    else core_reset_axi_age = 0;
     seen_aw = s_axi_aresetn === 1'b1 && s_axi_awvalid && s_axi_awready === 1'b1 && s_axi_wvalid && s_axi_wready === 1'b1;
     seen_ar = s_axi_aresetn === 1'b1 && s_axi_arvalid && s_axi_arready === 1'b1;
     seen_b  = s_axi_aresetn === 1'b1 && s_axi_bvalid === 1'b1 && s_axi_bready;
@@ -708,8 +694,9 @@ module batanghari_tau_tb;
       axi_reset_age = 0;
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
         fail("AXI handshake output unknown");
-      if (core_reset_axi_age >= 3 && (s_axi_awready !== 1'b0 || s_axi_arready !== 1'b0))
-        fail($sformatf("AWREADY %b ARREADY %b while rst_n is low", s_axi_awready, s_axi_arready));
+      if ((s_axi_awready !== 1'b0 || s_axi_arready !== 1'b0) && axi_edge_rst_n !== 1'b1)
+        rule_fail($sformatf("AWREADY %b ARREADY %b in cycle %0d, though the axi_clk edge of cycle %0d sampled rst_n %b",
+                            s_axi_awready, s_axi_arready, cycle, cycle - 2, axi_edge_rst_n));
       if (s_axi_awvalid && s_axi_wvalid && s_axi_awready !== s_axi_wready)
         fail("AWREADY and WREADY differ while both channels are valid");
       if (s_axi_awvalid && s_axi_awready && !s_axi_wvalid)
@@ -740,6 +727,7 @@ module batanghari_tau_tb;
       held_rresp = s_axi_rresp;
       held_rdata = s_axi_rdata;
     end
+    axi_edge_rst_n = rst_n;
   end
 
   // tau output checks on every rising clk edge
@@ -1031,7 +1019,6 @@ module batanghari_tau_tb;
   // rst_n sweeps over a transfer: a fall in every cycle from at least two
   // before the take to at least two after the first cycle of the response, as
   // the same transfer without a reset times them
-  bit    sweep_okay_before;
   bit    sweep_covered [32];
   int    sweep_counts [4];
   int    sweep_failures;
@@ -1043,6 +1030,11 @@ module batanghari_tau_tb;
     $display("rst_n sweep: %s", message);
     if (sweep_failures == 0) sweep_first_failure = message;
     sweep_failures++;
+  endtask
+
+  task automatic rule_fail(input string message);
+    if (listing) sweep_fail(message);
+    else fail(message);
   endtask
 
   function automatic int sweep_low(input int take);
@@ -1081,25 +1073,20 @@ module batanghari_tau_tb;
   endtask
 
   task automatic begin_sweep();
-    sweep_okay_before = 1'b0;
     sweep_covered = '{default: 1'b0};
   endtask
 
-  // A transfer taken in a cycle in which rst_n is low must be answered SLVERR,
-  // because the register file performs it in the core domain a cycle after the
-  // take at the earliest, and one taken after the reset OKAY. One taken before
-  // the fall is answered SLVERR until the fall comes late enough for the
-  // register file to perform it first, and OKAY from then on, since a later
-  // fall never makes it perform later.
+  // Every transfer is answered OKAY. A ready raised at an axi_clk edge that
+  // samples rst_n high cannot be withdrawn, so the fall can still be followed
+  // by a handshake at its own edge or at the edge a cycle after it, and at no
+  // later edge until the reset ends.
   task automatic judge_sweep(input string kind, input int offset, input int start, input int take,
                              input int index);
     int fall;
     int handshake;
     int channel;
-    bit error;
     fall = start + offset;
     handshake = result_handshake[index];
-    error = result_resp[index] === RESP_SLVERR;
     channel = kind == "write" || kind == "apply" ? 0 : 1;
 
     // exactly one transfer and one response, and none later
@@ -1113,31 +1100,28 @@ module batanghari_tau_tb;
     end
     if (handshake - start == take && fall >= handshake && fall - handshake < 32)
       sweep_covered[fall - handshake] = 1'b1;
-    if (handshake >= fall + CORE_RESET_MIN) begin
-      if (error) sweep_fail($sformatf("%s taken after rst_n at offset %0d answered SLVERR", kind, offset));
-    end else if (handshake >= fall) begin
-      if (!error)
-        sweep_fail($sformatf("%s taken %0d cycles after rst_n fell, at offset %0d, answered OKAY",
-                             kind, handshake - fall, offset));
-    end else begin
-      if (offset >= take && handshake - start != take)
-        fail($sformatf("%s at offset %0d taken %0d cycles after its request, without a reset %0d",
-                       kind, offset, handshake - start, take));
-      if (error && sweep_okay_before)
-        sweep_fail($sformatf("%s taken before rst_n at offset %0d answered SLVERR after an earlier fall gave OKAY",
-                       kind, offset));
-      if (!error) sweep_okay_before = 1'b1;
-    end
+    if (result_resp[index] !== RESP_OKAY)
+      sweep_fail($sformatf("%s at offset %0d, taken %0d cycles after rst_n fell, answered %b, expected OKAY",
+                           kind, offset, handshake - fall, result_resp[index]));
+    if (handshake - 2 >= fall && handshake - 2 < fall + CORE_RESET_MIN)
+      sweep_fail($sformatf("%s at offset %0d taken %0d cycles after rst_n fell, after an axi_clk edge that sampled rst_n low",
+                           kind, offset, handshake - fall));
+    if (fall > result_start[index] && handshake - start != take)
+      fail($sformatf("%s at offset %0d taken %0d cycles after its request, without a reset %0d",
+                     kind, offset, handshake - start, take));
+    if (handshake >= fall && handshake <= fall + 1 && result_resp[index] === RESP_OKAY) edge_takes++;
   endtask
+
+  function automatic string response_name(input logic [1:0] resp);
+    if (resp === RESP_OKAY) return "OKAY";
+    if (resp === RESP_SLVERR) return "SLVERR";
+    return $sformatf("%b", resp);
+  endfunction
 
   task automatic report_sweep(input string kind, input int offset, input int start, input int index,
                               input string register_name, input logic [31:0] value);
-    string response;
-    if (result_resp[index] === RESP_OKAY) response = "OKAY";
-    else if (result_resp[index] === RESP_SLVERR) response = "SLVERR";
-    else response = $sformatf("%b", result_resp[index]);
     $display("%s at offset %0d: rst_n falls %0d cycles after the take, %s in %0d cycles from the take, %s %08h",
-             kind, offset, start + offset - result_handshake[index], response,
+             kind, offset, start + offset - result_handshake[index], response_name(result_resp[index]),
              result_first_valid[index] - result_handshake[index], register_name, value);
   endtask
 
@@ -1146,6 +1130,124 @@ module batanghari_tau_tb;
     for (int cycles = 0; cycles <= answer - take; cycles++)
       if (cycles >= 32 || !sweep_covered[cycles])
         sweep_fail($sformatf("no rst_n in the %s sweep fell %0d cycles after the take", kind, cycles));
+  endtask
+
+  // rst_n around a presented transfer
+  localparam int PRESENT_EARLY = -6;
+  localparam int PRESENT_LATE  = 6;
+
+  function automatic string from_fall(input int cycles);
+    if (cycles == 0) return "E";
+    return $sformatf("E%s%0d", cycles > 0 ? "+" : "-", cycles > 0 ? cycles : -cycles);
+  endfunction
+
+  // E is the first clk edge that samples rst_n low, placed from PRESENT_EARLY
+  // to PRESENT_LATE cycles from the axi_clk edge that first samples the valid,
+  // so on an axi_clk edge and midway between two. A handshake at edge H needs
+  // rst_n high at edge H-2. The bench reads BORDER_WINDOW, or writes it, and
+  // reads it back once the reset is over.
+  task automatic sweep_presentation(input int kind, input int take);
+    string name;
+    string phase;
+    string action;
+    string channel_name [2];
+    int taken [2];
+    int answered [2];
+    bit covered [3];
+    int id;
+    int index;
+    int channel;
+    int start;
+    int fall;
+    int presented;
+    int handshake;
+    int answer;
+    int reopen;
+    int expected_take;
+    logic [31:0] original;
+    logic [31:0] value;
+    logic [31:0] wanted;
+    logic [31:0] after;
+
+    name = kind == KIND_READ ? "read" : "write";
+    action = kind == KIND_READ ? "read" : "wrote";
+    channel = kind == KIND_READ ? 1 : 0;
+    channel_name = '{"writes", "reads"};
+    covered = '{default: 1'b0};
+    for (int offset = PRESENT_EARLY; offset <= PRESENT_LATE; offset++) begin
+      original = 32'h40 + offset - PRESENT_EARLY;
+      value = 32'h60 + offset - PRESENT_EARLY;
+      write_register(ADDR_BORDER, original);
+      align_axi();
+      start = cycle + 8;
+      fall = start + offset;
+      count_transfers();
+      id = axi_submit(kind, ADDR_BORDER, value, 4'hf, start);
+      schedule_core_reset(fall, CORE_RESET_MIN);
+      finish_request(id);
+      wait_core_reset_done();
+      repeat (40) tick();
+      for (int k = 0; k < 2; k++) begin
+        taken[k] = transfer_count[k] - sweep_counts[k];
+        answered[k] = response_count[k] - sweep_counts[2 + k];
+      end
+      read_back(ADDR_BORDER, after);
+
+      index = id % RESULT_RING;
+      presented = result_start[index];
+      handshake = result_handshake[index];
+      answer = result_first_valid[index];
+      if (presented != start)
+        fail($sformatf("%s for rst_n at offset %0d presented in cycle %0d, not %0d", name, offset, presented, start));
+      phase = (offset & 1) == 0 ? "on an axi_clk edge" : "midway";
+
+      // first axi_clk edge that samples rst_n high again
+      reopen = fall + CORE_RESET_MIN + (offset + CORE_RESET_MIN) % 2;
+      expected_take = fall > presented ? presented + take : reopen + take;
+
+      $display("rst_n around a %s, E %s, offset %0d: E in cycle %0d, presented %s, taken %s, first response %s, %s, %s %08h, BORDER_WINDOW afterwards %08h",
+               name, phase, offset, fall, from_fall(presented - fall), from_fall(handshake - fall),
+               from_fall(answer - fall), response_name(result_resp[index]),
+               action, kind == KIND_READ ? result_data[index] : value, after);
+
+      for (int k = 0; k < 2; k++)
+        if (taken[k] != (k == channel ? 1 : 0) || answered[k] != (k == channel ? 1 : 0))
+          sweep_fail($sformatf("%s at offset %0d: %0d %s taken and %0d answered, expected %0d", name, offset,
+                               taken[k], channel_name[k], answered[k], k == channel ? 1 : 0));
+      if (result_resp[index] !== RESP_OKAY)
+        sweep_fail($sformatf("%s at offset %0d taken at %s answered %s, expected OKAY",
+                             name, offset, from_fall(handshake - fall), response_name(result_resp[index])));
+      if (handshake - 2 >= fall && handshake - 2 < fall + CORE_RESET_MIN)
+        sweep_fail($sformatf("%s at offset %0d taken at %s, though the axi_clk edge at %s sampled rst_n low",
+                             name, offset, from_fall(handshake - fall), from_fall(handshake - 2 - fall)));
+      if (handshake != expected_take)
+        sweep_fail($sformatf("%s at offset %0d taken at %s, expected at %s, %s",
+                             name, offset, from_fall(handshake - fall), from_fall(expected_take - fall),
+                             fall > presented ? "as without a reset" : "two cycles after rst_n is sampled high on an axi_clk edge"));
+
+      // a transfer taken by E+1 is performed before the register file's reset
+      if (kind == KIND_READ) begin
+        wanted = handshake <= fall + 1 ? original : BORDER_RESET;
+        if (result_data[index] !== wanted)
+          sweep_fail($sformatf("read at offset %0d taken at %s returned %08h, expected %08h",
+                               offset, from_fall(handshake - fall), result_data[index], wanted));
+        wanted = BORDER_RESET;
+      end else begin
+        wanted = handshake <= fall + 1 ? BORDER_RESET : value;
+      end
+      if (after !== wanted)
+        sweep_fail($sformatf("%s at offset %0d taken at %s left BORDER_WINDOW at %08h, expected %08h",
+                             name, offset, from_fall(handshake - fall), after, wanted));
+
+      if (handshake == fall) covered[0] = 1'b1;
+      if (handshake == fall + 1) covered[1] = 1'b1;
+      if (handshake >= fall && handshake <= fall + 1 && result_resp[index] === RESP_OKAY) edge_takes++;
+      if (fall <= presented && handshake >= fall + CORE_RESET_MIN) covered[2] = 1'b1;
+    end
+
+    if (!covered[0]) sweep_fail($sformatf("no %s was taken at the axi_clk edge of E", name));
+    if (!covered[1]) sweep_fail($sformatf("no %s was taken at E+1 with E midway", name));
+    if (!covered[2]) sweep_fail($sformatf("no %s was held valid over rst_n and taken after it", name));
   endtask
 
   // EVENT_COUNT must equal the testbench's count at the take, and the value
@@ -1467,6 +1569,14 @@ module batanghari_tau_tb;
       fail("EVENT_COUNT read taken while rst_n was low after both resets");
     check_count(id % RESULT_RING, 0, "first EVENT_COUNT read after both resets", count);
 
+    // rst_n around the presentation of a read and of a write
+    listing = 1'b1;
+    write_register(ADDR_BORDER, 32'h0000_003f);
+    time_transfer(KIND_READ, ADDR_BORDER, '0, take, answer);
+    sweep_presentation(KIND_READ, take);
+    time_transfer(KIND_WRITE, ADDR_BORDER, 32'h0000_003f, take, answer);
+    sweep_presentation(KIND_WRITE, take);
+
     // length of a plain write
     align_axi();
     id = axi_submit(KIND_WRITE, ADDR_BORDER, 32'h0000_0070, 4'hf, 0);
@@ -1516,12 +1626,11 @@ module batanghari_tau_tb;
       index = id % RESULT_RING;
       judge_sweep("read", offset, start, take, index);
       report_sweep("read", offset, start, index, "data", result_data[index]);
-      if (result_resp[index] === RESP_OKAY) begin
-        if (result_handshake[index] < start + offset && result_data[index] !== 32'h77)
-          sweep_fail($sformatf("read before rst_n at offset %0d returned %08h", offset, result_data[index]));
-        if (result_handshake[index] >= start + offset + CORE_RESET_MIN && result_data[index] !== BORDER_RESET)
-          sweep_fail($sformatf("read after rst_n at offset %0d returned %08h", offset, result_data[index]));
-      end
+      if (result_handshake[index] <= start + offset + 1 && result_data[index] !== 32'h77)
+        sweep_fail($sformatf("read taken by the cycle after rst_n fell, at offset %0d, returned %08h, expected 00000077",
+                             offset, result_data[index]));
+      if (result_handshake[index] >= start + offset + CORE_RESET_MIN && result_data[index] !== BORDER_RESET)
+        sweep_fail($sformatf("read after rst_n at offset %0d returned %08h", offset, result_data[index]));
       expect_read(ADDR_BORDER, BORDER_RESET, $sformatf("border window after rst_n at offset %0d", offset));
     end
     end_sweep("read", take, answer);
@@ -1542,15 +1651,14 @@ module batanghari_tau_tb;
       index = id % RESULT_RING;
       judge_sweep("count read", offset, start, take, index);
       report_sweep("count read", offset, start, index, "data", result_data[index]);
-      if (result_resp[index] === RESP_OKAY) begin
-        count_at_take(result_handshake[index], count);
-        count_reads++;
-        if (result_data[index] !== 32'(count))
-          sweep_fail($sformatf("EVENT_COUNT read at offset %0d taken in cycle %0d returned %08h, %0d events out then",
-                               offset, result_handshake[index], result_data[index], count));
-        if (result_handshake[index] < start + offset && count < 2)
-          sweep_fail($sformatf("EVENT_COUNT read before rst_n at offset %0d found %0d events out", offset, count));
-      end
+      count_at_take(result_handshake[index], count);
+      count_reads++;
+      if (result_data[index] !== 32'(count))
+        sweep_fail($sformatf("EVENT_COUNT read at offset %0d taken in cycle %0d returned %08h, %0d events out then",
+                             offset, result_handshake[index], result_data[index], count));
+      if (result_handshake[index] <= start + offset + 1 && count < 2)
+        sweep_fail($sformatf("EVENT_COUNT read taken by the cycle after rst_n fell, at offset %0d, found %0d events out",
+                             offset, count));
       expect_count(0, $sformatf("EVENT_COUNT after rst_n at offset %0d", offset), count);
     end
     end_sweep("count read", take, answer);
@@ -1577,6 +1685,7 @@ module batanghari_tau_tb;
         sweep_fail($sformatf("seed_min_pt after an apply cut at offset %0d is %08h, expected 00000014", offset, after));
     end
     end_sweep("apply", take, answer);
+    listing = 1'b0;
     id = axi_submit(KIND_WRITE, ADDR_CONTROL, 32'h1, 4'hf, 0);
     finish_request(id);
     wait_apply_idle("apply after the sweep");
@@ -1793,7 +1902,9 @@ module batanghari_tau_tb;
     axi_completed = 0;
     axi_checking = 1'b0;
     axi_reset_age = 0;
-    core_reset_axi_age = 0;
+    axi_edge_rst_n = 1'b0;
+    listing = 1'b0;
+    edge_takes = 0;
     writes_outstanding = 0;
     reads_outstanding = 0;
     transfer_count = '{0, 0};
@@ -1802,8 +1913,6 @@ module batanghari_tau_tb;
     held_r = 1'b0;
     b_first_cycle = -1;
     r_first_cycle = -1;
-    skipped_compares = 0;
-    error_responses = 0;
     traffic_phase = 0;
     traffic_stop = 1 << 30;
     expect_empty = 1'b0;
@@ -1888,13 +1997,11 @@ module batanghari_tau_tb;
       end
       if (test_name == "latency" && max_latency >= 0)
         $display("FIGURE block_latency_cycles %0d", max_latency);
-      if (skipped_compares != 0)
-        $display("%0d register reads answered SLVERR over a reset and were not compared", skipped_compares);
       if (count_reads != 0)
         $display("EVENT_COUNT reads checked against the events out at their take: %0d", count_reads);
       if (directed)
-        $display("a write takes %0d cycles, %0d transfers cut by rst_n answered SLVERR",
-                 transfer_cycles, error_responses);
+        $display("a write takes %0d cycles, %0d transfers taken at the edge of rst_n's fall or the one after it answered OKAY",
+                 transfer_cycles, edge_takes);
       $display("tau words checked: %0d (%0d events), AXI transfers: %0d", seen_count,
                seen_count / TAU_WORDS, axi_completed);
       finished = 1'b1;

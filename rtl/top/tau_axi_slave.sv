@@ -21,7 +21,7 @@ module tau_axi_slave (
   output logic [31:0] s_axi_rdata,
   output logic [1:0]  s_axi_rresp,
 
-  input  logic        core_ready,
+  input  logic        rst_n,
   input  logic        apply_busy,
   output logic        request_toggle,
   output logic        request_write,
@@ -29,7 +29,6 @@ module tau_axi_slave (
   output logic [15:0] request_data,
   output logic [1:0]  request_strobe,
   input  logic        done_toggle,
-  input  logic        response_error,
   input  logic        response_id,
   input  logic [31:0] response_data
 );
@@ -45,15 +44,19 @@ module tau_axi_slave (
   logic read_done;
   logic request_clk;
   logic rdata_clk;
-  logic write_error;
-  logic read_error;
   logic read_id;
   logic [15:0] read_high;
 
-  // accept decision
+  // Accept decision. A ready raised at an axi_clk edge completes the handshake
+  // at the next one and cannot be withdrawn in between, so the decision reads
+  // rst_n at the pin, as the clk register that starts the core reset samples
+  // it at the same edge: no ready is raised at an edge that samples rst_n low.
+  // A ready raised one clk edge before the first edge that samples rst_n low
+  // still completes; the register file stays out of reset until it has
+  // performed that transfer.
   assign idle = !(s_axi_awready || s_axi_arready || waiting || s_axi_bvalid || s_axi_rvalid);
-  assign take_write = idle && core_ready && !apply_busy && s_axi_awvalid && s_axi_wvalid;
-  assign take_read = idle && core_ready && s_axi_arvalid && !take_write;
+  assign take_write = idle && rst_n && !apply_busy && s_axi_awvalid && s_axi_wvalid;
+  assign take_read = idle && rst_n && s_axi_arvalid && !take_write;
 
   // The core copies request_toggle into done_toggle one clk cycle after it changes and acts
   // only while the two differ. Both clocks rise together and the crossing is timed as a
@@ -70,9 +73,7 @@ module tau_axi_slave (
       waiting <= 1'b0;
       request_toggle <= 1'b0;
       s_axi_bvalid <= 1'b0;
-      write_error <= 1'b0;
       s_axi_rvalid <= 1'b0;
-      read_error <= 1'b0;
     end else begin
       s_axi_awready <= take_write;
       s_axi_arready <= take_read;
@@ -86,14 +87,12 @@ module tau_axi_slave (
 
       if (write_done) begin
         s_axi_bvalid <= 1'b1;
-        write_error <= response_error;
       end else if (s_axi_bready) begin
         s_axi_bvalid <= 1'b0;
       end
 
       if (read_done) begin
         s_axi_rvalid <= 1'b1;
-        read_error <= response_error;
       end else if (s_axi_rready) begin
         s_axi_rvalid <= 1'b0;
       end
@@ -140,9 +139,9 @@ module tau_axi_slave (
   // the upper half of ID is added here, EVENT_COUNT's comes with the response
   assign s_axi_rdata[31:16] = read_id ? BLOCK_ID_HIGH : read_high;
 
-  // OKAY or SLVERR
-  assign s_axi_bresp = {write_error, 1'b0};
-  assign s_axi_rresp = {read_error, 1'b0};
+  // every transfer taken is performed, so every response is OKAY
+  assign s_axi_bresp = 2'b00;
+  assign s_axi_rresp = 2'b00;
   assign s_axi_wready = s_axi_awready;
 
 endmodule

@@ -1,7 +1,6 @@
 module tau_register_file (
   input  logic              clk,
-  input  logic              core_rst_n,
-  input  logic              edge_rst_n,
+  input  logic              rst_n,
   input  logic              s_axi_aresetn,
   input  logic              scan_en,
 
@@ -11,7 +10,6 @@ module tau_register_file (
   input  logic [15:0]       request_data,
   input  logic [1:0]        request_strobe,
   output logic              done_toggle,
-  output logic              response_error,
   output logic              response_id,
   output logic [31:0]       response_data,
 
@@ -60,7 +58,6 @@ module tau_register_file (
   logic border_write;
   logic [31:0] read_value;
   logic register_clk;
-  logic serve;
 
   // core side of the request hand-off
   assign request_pending = s_axi_aresetn && (request_toggle != done_toggle);
@@ -79,26 +76,23 @@ module tau_register_file (
   assign counter_select = request_address[9:4] == 6'h08;
   assign event_count_select = request_address == 10'h004;
 
-  // A request is refused from the first edge that samples rst_n low at the
-  // pins, a cycle before core_rst_n falls, so that no transfer taken after
-  // the reset began is performed and then answered OKAY.
-  assign serve = core_rst_n && edge_rst_n;
-
-  assign write_strobe = request_pending && request_write && serve;
+  // rst_n here is the register file's own copy of the core reset, which
+  // ends its last request before it falls
+  assign write_strobe = request_pending && request_write;
   assign apply_start = write_strobe && misc_select && request_address[1:0] == 2'd1 && request_strobe[0] && request_data[0];
   assign border_write = write_strobe && misc_select && request_address[1:0] == 2'd3 && request_strobe[0];
 
   // registers
   tau_clock_gate u_register_gate (
     .clk     (clk),
-    .rst_n   (core_rst_n),
+    .rst_n   (rst_n),
     .enable  (request_pending),
     .scan_en (scan_en),
     .gclk    (register_clk)
   );
 
   always_ff @(posedge register_clk) begin
-    if (!core_rst_n) begin
+    if (!rst_n) begin
       border_value <= 8'd20;
     end else if (border_write) begin
       border_value <= request_data[7:0];
@@ -121,7 +115,7 @@ module tau_register_file (
       end
 
       always_ff @(posedge register_clk) begin
-        if (!core_rst_n) begin
+        if (!rst_n) begin
           value <= WIDTH'(tile_default(index));
         end else if (write_strobe && tile_select && request_address[5:0] == 6'(index)) begin
           value <= merged;
@@ -153,12 +147,14 @@ module tau_register_file (
 
   assert property (@(posedge clk) write_strobe |-> !apply_busy);
 
-  // response, SLVERR while the core is in reset
+  // every transfer taken is performed before this copy of the reset falls
+  assert property (@(posedge clk) request_pending |-> rst_n);
+
+  // response
   always_ff @(posedge register_clk) begin
     if (request_pending) begin
-      response_error <= !serve;
-      response_id <= serve && misc_select && request_address[1:0] == 2'd0;
-      response_data <= serve ? read_value : '0;
+      response_id <= misc_select && request_address[1:0] == 2'd0;
+      response_data <= read_value;
     end
   end
 

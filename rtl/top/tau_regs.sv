@@ -19,8 +19,8 @@ module tau_regs (
   output logic [31:0] s_axi_rdata,
   output logic [1:0]  s_axi_rresp,
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        core_rst_n,
-  input  logic        edge_rst_n,
   input  logic        scan_en,
   output logic        cfg_valid,
   output logic [5:0]  cfg_addr,
@@ -39,7 +39,6 @@ module tau_regs (
   logic [15:0] request_data;
   logic [1:0] request_strobe;
   logic done_toggle;
-  logic response_error;
   logic response_id;
   logic [31:0] response_data;
   logic apply_start;
@@ -48,11 +47,21 @@ module tau_regs (
   logic [7:0][15:0] cut_events;
   logic [7:0][15:0] cut_candidates;
   logic axi_reset_n_q;
+  logic file_rst_n;
 
   // the core side sees the AXI reset through an axi_clk flop, because the
   // port's 1000 ps input budget leaves no room for a path into clk
   always_ff @(posedge axi_clk) begin
     axi_reset_n_q <= s_axi_aresetn;
+  end
+
+  // The register file enters reset a clk edge after the rest of the core
+  // domain, three edges after the first edge that samples rst_n low, so that
+  // it performs the last transfer that the AXI slave takes: one taken at the
+  // axi_clk edge that follows a reset edge midway between two axi_clk edges,
+  // performed at the next clk edge.
+  always_ff @(posedge clk) begin
+    file_rst_n <= core_rst_n;
   end
 
   tau_axi_slave u_axi_slave (
@@ -76,7 +85,7 @@ module tau_regs (
     .s_axi_rready    (s_axi_rready),
     .s_axi_rdata     (s_axi_rdata),
     .s_axi_rresp     (s_axi_rresp),
-    .core_ready      (core_rst_n),
+    .rst_n           (rst_n),
     .apply_busy      (apply_hold),
     .request_toggle  (request_toggle),
     .request_write   (request_write),
@@ -84,15 +93,13 @@ module tau_regs (
     .request_data    (request_data),
     .request_strobe  (request_strobe),
     .done_toggle     (done_toggle),
-    .response_error  (response_error),
     .response_id     (response_id),
     .response_data   (response_data)
   );
 
   tau_register_file u_register_file (
     .clk             (clk),
-    .core_rst_n      (core_rst_n),
-    .edge_rst_n      (edge_rst_n),
+    .rst_n           (file_rst_n),
     .s_axi_aresetn   (axi_reset_n_q),
     .scan_en         (scan_en),
     .request_toggle  (request_toggle),
@@ -101,7 +108,6 @@ module tau_regs (
     .request_data    (request_data),
     .request_strobe  (request_strobe),
     .done_toggle     (done_toggle),
-    .response_error  (response_error),
     .response_id     (response_id),
     .response_data   (response_data),
     .apply_busy      (apply_hold),
