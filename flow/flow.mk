@@ -266,7 +266,7 @@ report-paths: $(TOP_DIR)/5_eco.rcx.spef
 	    TILE_SPREAD_PS=$(TILE_SPREAD_PS) \
 	    $(OPENROAD) -threads $(THREADS) -no_splash -exit flow/paths.tcl > $${report%.rpt}.log 2>&1; \
 	    if grep -q "^PATHS DONE $$level $$mode $$corner" $${report%.rpt}.log; then \
-	      grep -E '^(setup_ps |hold_ps |tile clk pins,)' $$report; \
+	      grep -E '^(setup_ps |hold_ps |crossing_|axi_clk_(late|early)_ps |tile clk pins,)' $$report; \
 	    else \
 	      tail -n 20 $${report%.rpt}.log; echo "paths failed: $$level $$mode $$corner"; status=1; \
 	    fi; \

@@ -194,6 +194,26 @@ line [format "%-22s %d" partial_drivers $partial]
 line [format "%-22s %.1f" setup_ps [worst_slack -max]]
 line [format "%-22s %.1f" hold_ps [worst_slack -min]]
 
+# Paths between clk and axi_clk have no synchronizer, so their slack bounds
+# the offset that the chip may leave between the two clock pins. A later
+# axi_clk adds to the setup of paths into axi_clk and takes from their hold,
+# and the other way round for paths into clk.
+if {$mode eq "func" && [llength [get_clocks -quiet axi_clk]]} {
+  set crossing {}
+  foreach {from to} {clk axi_clk axi_clk clk} {
+    foreach {check side} {setup max hold min} {
+      set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side -group_path_count 1]
+      if {[llength $paths] == 0} { error "paths: no $check path from $from to $to" }
+      dict set crossing $check $from [get_property [lindex $paths 0] slack]
+      line [format "%-30s %.1f" crossing_${check}_${from}_to_$to [dict get $crossing $check $from]]
+    }
+  }
+  set late [expr {min([dict get $crossing setup axi_clk], [dict get $crossing hold clk])}]
+  set early [expr {min([dict get $crossing setup clk], [dict get $crossing hold axi_clk])}]
+  line [format "%-30s %.1f" axi_clk_late_ps $late]
+  line [format "%-30s %.1f" axi_clk_early_ps $early]
+}
+
 set side [expr {$::env(SIDE) eq "setup" ? "max" : "min"}]
 report_paths $side $::env(COUNT) "$::env(SIDE) $mode $corner, one path an endpoint"
 
