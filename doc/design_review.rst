@@ -208,8 +208,9 @@ part in it, before release 1.4's sign-off.
        completes once with SLVERR. The register file refused requests
        only from the edge at which the reset reached it, a cycle after
        ``rst_n`` was first sampled low, so a transfer taken at that
-       first edge was performed and answered OKAY. It now refuses them
-       from the first edge (commit abd14b9).
+       first edge was performed and answered OKAY. It refused them from
+       the first edge from commit abd14b9 until release 1.4, where B6
+       replaced the refusal.
      - ``top:reset_axi``: ``rst_n`` falls in every cycle of a write, a
        read and an apply request, from before the take to after the
        response. Exactly one response each, SLVERR with read data 0 and
@@ -359,8 +360,10 @@ part in it, before release 1.4's sign-off.
      - A read that meets ``rst_n`` could return SLVERR with bits 31:16
        unknown or stale, since ``response_data`` has no reset.
      - medium
-     - The register file answers SLVERR with all 32 bits 0, as the
-       interface specification requires, so ``read_high`` loads 0.
+     - The register file answered SLVERR with all 32 bits 0, so
+       ``read_high`` loaded 0. Since release 1.4 (B6) every transfer taken
+       is performed, and a read over ``rst_n`` returns the count from
+       before the reset.
      - ``top:reset_axi`` (reads of ``EVENT_COUNT`` over ``rst_n``)
    * - E3
      - With both resets, a read not yet performed is abandoned by the

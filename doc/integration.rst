@@ -14,8 +14,77 @@ block and what was and was not checked.
 Delivered files
 ===============
 
-The files of release 1.3, as run clean-signoff-9 on commit 0954109 wrote
+The files of release 1.4, as run clean-signoff-10 on commit db9745c wrote
 them (``make handoff``, ``build/handoff/MANIFEST``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``batanghari_tau.func.sdc``
+     - 2,041
+     - ``4984e3e6e49f415f01daf06a6f59465d2cb14d8104218e325e2569d631dfdef3``
+   * - ``batanghari_tau.gds``
+     - 236,573,328
+     - ``7d3d4376ebc21938e7c0ea8d6d1cc0810b382cbdd784903e233464395565a26d``
+   * - ``batanghari_tau.lef``
+     - 118,321
+     - ``39a11fc5b76fdf6580c891c5c63334e3f79fbff263e0991c3e018141dc30f429``
+   * - ``batanghari_tau.shift.sdc``
+     - 1,640
+     - ``1842697fc12b3e831e2b3e05196c6fcc0923c594596cdc137a6bb8e49342396e``
+   * - ``batanghari_tau.spef``
+     - 92,477,131
+     - ``e7e343cf53eb701d96f0c86e4b48e858ca0ba0aaae32fcbf2a651672b43cb172``
+   * - ``batanghari_tau.v``
+     - 13,780,289
+     - ``d16269833fbe04c176458fe525c93b87b9cfaad482194e9b47e6c34e770ee0cd``
+   * - ``batanghari_tau_ff.lib``
+     - 1,461,755
+     - ``a24d4c73f00dad59cf38e7f33346cb58db490e9142105edceb99db12c15ec57e``
+   * - ``batanghari_tau_ss.lib``
+     - 1,476,291
+     - ``cc185dd3551b82b2034bc323b4891728edcd2124d483edeadba1a8bccf4f9b51``
+   * - ``batanghari_tau_tt.lib``
+     - 1,463,091
+     - ``a2940cc2f73f4ee46bfb7e46d8dcccfb7bbabf6dec4fb1f37f012645b295f400``
+   * - ``tau_tile.func.sdc``
+     - 1,449
+     - ``697f0d042de03405b5ec3838537302a42a91cbc69d3f92fab61b978c178c48cf``
+   * - ``tau_tile.gds``
+     - 88,547,926
+     - ``16da46ac9fcc8d3b9b577cefbea78264615b270104b0547a7c29176523c327e2``
+   * - ``tau_tile.lef``
+     - 37,055
+     - ``eab93645082cc7b9b03b3d50e970309d37e970e9dd71d257188bcd59d3bbd04c``
+   * - ``tau_tile.shift.sdc``
+     - 784
+     - ``d4b9360b9572d98244775d554b07c0d603e85a58ebb5e482b9fbd5f6264d68df``
+   * - ``tau_tile.spef``
+     - 62,355,407
+     - ``79fcb6482ee3b045803e892ef6d648f344442a8d5c29eb83c8844a87bf587359``
+   * - ``tau_tile.v``
+     - 13,629,150
+     - ``53466a6309a6340ccf558dcfe8fe84ba11373fe1881b6c0f8f6166e6b93783b4``
+   * - ``tau_tile_ff.lib``
+     - 617,793
+     - ``ad4bb50e2156cb90ff9586562f4c2784713bba676cbce56dd3dc31dce0aebae4``
+   * - ``tau_tile_ss.lib``
+     - 599,187
+     - ``70130ee184d1567901279ad4d85b46294584033031db221b1121f561bf6a1c31``
+   * - ``tau_tile_tt.lib``
+     - 610,714
+     - ``040a17594a436fb6688916e71a77e28142d6abf28d08211a8c9f9fa1afe2e21f``
+
+The nine ``tau_tile`` files are those of releases 1.1 to 1.3, byte for
+byte: the tile is not touched. The top's SDCs and LEF abstract are
+release 1.3's, byte for byte. The top's GDS, netlist, SPEF and timing
+models are new, since its RTL changed.
+
+The top's files of release 1.3, as run clean-signoff-9 on commit 0954109
+wrote them (its tile files are those above):
 
 .. list-table::
    :header-rows: 1
@@ -50,77 +119,6 @@ them (``make handoff``, ``build/handoff/MANIFEST``):
    * - ``batanghari_tau_tt.lib``
      - 1,478,730
      - ``0b06ee52444dafc41694c2c4482ac29cacc020e9ad3de0706d26e89e79b1a838``
-   * - ``tau_tile.func.sdc``
-     - 1,449
-     - ``697f0d042de03405b5ec3838537302a42a91cbc69d3f92fab61b978c178c48cf``
-   * - ``tau_tile.gds``
-     - 88,547,926
-     - ``16da46ac9fcc8d3b9b577cefbea78264615b270104b0547a7c29176523c327e2``
-   * - ``tau_tile.lef``
-     - 37,055
-     - ``eab93645082cc7b9b03b3d50e970309d37e970e9dd71d257188bcd59d3bbd04c``
-   * - ``tau_tile.shift.sdc``
-     - 784
-     - ``d4b9360b9572d98244775d554b07c0d603e85a58ebb5e482b9fbd5f6264d68df``
-   * - ``tau_tile.spef``
-     - 62,355,407
-     - ``79fcb6482ee3b045803e892ef6d648f344442a8d5c29eb83c8844a87bf587359``
-   * - ``tau_tile.v``
-     - 13,629,150
-     - ``53466a6309a6340ccf558dcfe8fe84ba11373fe1881b6c0f8f6166e6b93783b4``
-   * - ``tau_tile_ff.lib``
-     - 617,793
-     - ``ad4bb50e2156cb90ff9586562f4c2784713bba676cbce56dd3dc31dce0aebae4``
-   * - ``tau_tile_ss.lib``
-     - 599,187
-     - ``70130ee184d1567901279ad4d85b46294584033031db221b1121f561bf6a1c31``
-   * - ``tau_tile_tt.lib``
-     - 610,714
-     - ``040a17594a436fb6688916e71a77e28142d6abf28d08211a8c9f9fa1afe2e21f``
-
-The nine ``tau_tile`` files are those of releases 1.1 and 1.2, byte for
-byte: the tile is not touched. The top's SDCs are release 1.2's too, and
-every pin of its LEF abstract has release 1.2's layer, size and place,
-since the floorplan places the pins from a table of release 1.2's pins.
-The top's GDS, netlist, SPEF and timing models are new, and so are the
-abstract's obstructions.
-
-The top's files of release 1.2, as run clean-signoff-7 on commit 80ea983
-wrote them (its tile files are those above):
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Bytes
-     - SHA-256
-   * - ``batanghari_tau.func.sdc``
-     - 2,041
-     - ``4984e3e6e49f415f01daf06a6f59465d2cb14d8104218e325e2569d631dfdef3``
-   * - ``batanghari_tau.gds``
-     - 237,665,222
-     - ``7fca469ee585fa863a401685d10301b2a56e749b9acb3db7317ba29ada966c48``
-   * - ``batanghari_tau.lef``
-     - 118,321
-     - ``39a11fc5b76fdf6580c891c5c63334e3f79fbff263e0991c3e018141dc30f429``
-   * - ``batanghari_tau.shift.sdc``
-     - 1,640
-     - ``1842697fc12b3e831e2b3e05196c6fcc0923c594596cdc137a6bb8e49342396e``
-   * - ``batanghari_tau.spef``
-     - 99,278,271
-     - ``b28e2cc2d48ae3864421602d9d7b685fd385c3645c3dbe6cfb95253360081115``
-   * - ``batanghari_tau.v``
-     - 13,737,224
-     - ``480f4337e7f2189cd60684dbabfb487a18437150e72482cd2294c5a6e41f73d2``
-   * - ``batanghari_tau_ff.lib``
-     - 1,455,854
-     - ``26c0a3cf972d13a644bb7b284312b6183a6ac0735a10c7a23c513e13e96640b8``
-   * - ``batanghari_tau_ss.lib``
-     - 1,463,092
-     - ``50e5cc23f59889b290973d0d8979c0eabca479fe217715b491123ab1f89f6c76``
-   * - ``batanghari_tau_tt.lib``
-     - 1,457,867
-     - ``8f5332a9fab50f069317e66eb769c9564c5696693b781842efa3ed65061bd55a``
 
 Each timing model is written with only its own corner loaded, from the
 functional constraints with ``scan_en`` left free and without input
@@ -129,22 +127,70 @@ extraction corner, so one SPEF serves every corner. The models were
 checked against the timer on the routed layout with its SPEF (``make
 check-views``): every input's setup and hold and every output's
 clock-to-output, at SS, TT and FF, agree within 4.0 ps for every
-port group (``make check-views`` on release 1.3's top, run
-clean-signoff-9; 4.0 ps in release 1.2's run clean-signoff-7).
+port group (``make check-views`` on release 1.4's top, run
+clean-signoff-10; 4.0 ps in release 1.3's run clean-signoff-9).
 
 The clock-to-output tables of the models carry no timing derate, while
 their setup and hold tables do. A chip timer that applies the block's
 derates (late 1.05, early 0.95) to the model's arcs reproduces the
 layout. Read raw, a clock-to-output is about 5% short at each corner.
 
-The models time ``scan_en`` as a single-cycle input. With the clock
-uncertainty, ``scan_en`` needs a window of about 1,490 ps around a
-``clk`` edge at SS and 1,010 ps at FF, which functional timing at 941 ps
-cannot give at SS, so a chip timer that leaves ``scan_en`` free in
-functional timing reports it failing. The chip must hold ``scan_en`` constant in
-functional timing, or copy the block's multicycle paths for it (setup 4
-and hold 3 to ``clk``, setup 2 and hold 1 to ``axi_clk``). At the 4.0 ns
-shift period the input has more than 2.3 ns to spare at SS.
+The models time ``scan_en`` as a single-cycle input, so a chip timer
+that leaves ``scan_en`` free in functional timing reports it failing at
+SS. The chip must hold ``scan_en`` constant in functional timing, or copy
+the block's multicycle paths for it (setup 4 and hold 3 to ``clk``, setup
+2 and hold 1 to ``axi_clk``).
+
+In scan shift ``scan_en`` is timed by ``make check-views``, which fails
+if it misses setup or hold at SS or FF with the shift constraints'
+input delays (1,000 ps late, 0 ps early, from the mean clock arrival).
+The window that ``scan_en`` needs at the block's pin around a clock edge
+(setup plus hold, with the clock uncertainty), from run
+clean-signoff-10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Setup (ps)
+     - Hold (ps)
+     - Window (ps)
+     - Spare of 4,000 ps (ps)
+     - Setup slack (ps)
+     - Hold slack (ps)
+   * - SS
+     - ``clk``
+     - 1,029.7
+     - 470.5
+     - 1,500.2
+     - 2,499.8
+     - 1,277.3
+     - 142.9
+   * - SS
+     - ``axi_clk``
+     - 426.5
+     - 348.9
+     - 775.4
+     - 3,224.6
+     - 1,880.5
+     - 264.6
+   * - FF
+     - ``clk``
+     - 541.9
+     - 365.2
+     - 907.1
+     - 3,092.9
+     - 1,980.9
+     - 57.6
+   * - FF
+     - ``axi_clk``
+     - 122.0
+     - 303.9
+     - 426.0
+     - 3,574.0
+     - 2,400.8
+     - 118.9
 
 Clocks
 ======
@@ -157,16 +203,53 @@ between them. Inside the block, ``clk`` runs unloaded from a buffer at
 its pin to the middle of the strip and is balanced from there to every
 column, so the insertion delay seen at the pin is the same for every
 region. The eight tiles' ``clk`` pins have a tree of their own from the
-trunk's end and arrive within 3.3 ps of each other at SS, late edge
-(``make report-paths``, run clean-signoff-9). ``axi_clk`` runs beside the trunk out and back in buffers of its
-own and is trimmed to ``clk`` at the register block, within 9 ps at SS
-and FF on the flow's extraction. Both levels' clock trees are SLVT.
+trunk's end and arrive within 1.7 ps of each other at SS, late edge
+(``make report-paths``, run clean-signoff-10). ``axi_clk`` runs beside
+the trunk out and back in buffers of its own and is trimmed to ``clk`` at
+the register block, within 9 ps at SS and FF on the flow's extraction.
+Both levels' clock trees are SLVT.
+
+The request toggle into the register file, the toggle back and the
+response data are among the paths between ``clk`` and ``axi_clk``. With
+no synchronizer, they set how far apart the rising edges at the two pins
+may be. The timing models hold only port arcs, so a chip timer does not
+see these paths, and the chip's clock divider and tree must keep the
+offset within the following bounds. They are the worst setup and hold
+slack of the paths each way, on sign-off's extraction with both clocks
+at their pins at zero offset (``make report-paths``, run
+clean-signoff-10). A later ``axi_clk`` adds to the setup of paths into
+``axi_clk`` and takes from their hold, and the other way round for paths
+into ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` to ``axi_clk``, setup, hold (ps)
+     - ``axi_clk`` to ``clk``, setup, hold (ps)
+     - ``axi_clk`` may be later than ``clk`` by (ps)
+     - ``axi_clk`` may be earlier than ``clk`` by (ps)
+   * - SS
+     - +84.4, +135.8
+     - +142.1, +50.0
+     - 135.8
+     - 50.0
+   * - FF
+     - +296.8, +51.8
+     - +284.5, +18.8
+     - 51.8
+     - 18.8
+
+Over both corners, the ``axi_clk`` pin's rising edge must therefore come
+at most 51.8 ps after and at most 18.8 ps before that of ``clk``. Beyond
+that, the block can drop a write that it answers OKAY or return the
+previous read's data.
 
 The insertion delay from each clock pin to the port registers (the first
 register behind an input, the last ahead of an output), as the timer
-gives it on release 1.3's routed layout with the flow's extraction, one
+gives it on release 1.4's routed layout with the flow's extraction, one
 corner at a time, on the late edge (``make check-views``, run
-clean-signoff-9):
+clean-signoff-10):
 
 .. list-table::
    :header-rows: 1
@@ -182,108 +265,108 @@ clean-signoff-9):
    * - SS
      - ``axi_clk``
      - inputs
-     - 70
-     - 687.1
-     - 680.4
-     - 691.1
-     - 10.7
+     - 69
+     - 702.0
+     - 690.3
+     - 707.1
+     - 16.8
    * - SS
      - ``axi_clk``
      - outputs
-     - 23
-     - 688.1
-     - 685.6
-     - 691.1
-     - 5.5
+     - 21
+     - 704.6
+     - 703.2
+     - 707.1
+     - 3.9
    * - SS
      - ``clk``
      - inputs
      - 321
-     - 679.0
-     - 670.5
-     - 683.9
-     - 13.3
+     - 685.9
+     - 667.7
+     - 702.3
+     - 34.6
    * - SS
      - ``clk``
      - outputs
      - 74
-     - 688.4
-     - 678.7
-     - 700.2
-     - 21.5
+     - 688.3
+     - 675.5
+     - 714.7
+     - 39.2
    * - TT
      - ``axi_clk``
      - inputs
-     - 70
-     - 544.1
-     - 540.5
-     - 546.5
-     - 6.0
+     - 69
+     - 556.2
+     - 548.9
+     - 558.9
+     - 10.1
    * - TT
      - ``axi_clk``
      - outputs
-     - 23
-     - 543.5
-     - 541.8
-     - 544.5
-     - 2.8
+     - 21
+     - 556.1
+     - 554.7
+     - 558.4
+     - 3.7
    * - TT
      - ``clk``
      - inputs
      - 321
-     - 542.8
-     - 535.9
-     - 550.1
-     - 14.2
+     - 546.6
+     - 529.6
+     - 558.4
+     - 28.8
    * - TT
      - ``clk``
      - outputs
      - 74
      - 548.5
-     - 540.4
-     - 563.3
-     - 22.9
+     - 538.2
+     - 576.0
+     - 37.8
    * - FF
      - ``axi_clk``
      - inputs
-     - 70
-     - 464.5
-     - 460.2
-     - 468.3
-     - 8.1
+     - 69
+     - 475.8
+     - 470.0
+     - 478.3
+     - 8.3
    * - FF
      - ``axi_clk``
      - outputs
-     - 23
-     - 462.6
-     - 460.3
-     - 464.2
-     - 3.9
+     - 21
+     - 474.3
+     - 470.4
+     - 476.8
+     - 6.4
    * - FF
      - ``clk``
      - inputs
      - 321
-     - 467.1
-     - 459.2
-     - 475.7
-     - 16.5
+     - 469.3
+     - 452.9
+     - 482.1
+     - 29.3
    * - FF
      - ``clk``
      - outputs
      - 74
-     - 471.0
-     - 462.5
-     - 495.1
-     - 32.6
+     - 471.2
+     - 462.0
+     - 500.2
+     - 38.2
 
-The means lie below release 1.2's (``clk`` inputs at SS 759.8 ps in run
-clean-signoff-7), since the fresh layout has its own tree and the
-tiles' pins no longer sit in the register tree.
+Release 1.3 gave 679.0 ps (``clk`` inputs) and 688.4 ps (``clk``
+outputs) at SS in run clean-signoff-9, and release 1.2 759.8 ps and
+761.9 ps in run clean-signoff-7.
 
 Sign-off's own extraction reads the clock paths a few per cent slower.
 Its mean arrival at the ``clk`` registers, midway between the edges, is
-664.6, 534.2 and 462.3 ps at SS, TT and FF in release 1.3 (run
-clean-signoff-9; 738.1, 587.3 and 504.4 ps in release 1.2). Release 1.0
+672.4, 539.9 and 467.0 ps at SS, TT and FF in release 1.4 (run
+clean-signoff-10; 664.6, 534.2 and 462.3 ps in release 1.3). Release 1.0
 gave 1,046.8 ps at SS on the flow's extraction, so a chip tree balanced
 for release 1.0 must be balanced again. The models' clock-to-output
 includes this delay, and the chip's tree must balance the regionizer's
@@ -352,19 +435,19 @@ Measured at the ports
    * - tile latency, first candidate in to last tau out
      - 60 cycles
      - 57 cycles
-     - tile bench ``+test=latency``, clean-signoff-9
+     - tile bench ``+test=latency``, clean-signoff-10
    * - block latency, last region word in to last tau out
      - 84 cycles
      - 80 cycles
-     - top bench ``+test=latency``, clean-signoff-9
+     - top bench ``+test=latency``, clean-signoff-10
    * - sustained event interval
      - 24 cycles
      - 24 cycles
-     - ``+test=workload`` at both levels, clean-signoff-9
+     - ``+test=workload`` at both levels, clean-signoff-10
    * - claim arbiter loop, routed slack at SS with no timing exception
      - not negative
      - +139.3 ps, ``claimed[6]`` to ``claimed[12]`` of ``u_classifier.u_claim_arbiter``, 11 levels of logic
-     - ``make check-claim-loop``, clean-signoff-9
+     - ``make check-claim-loop``, clean-signoff-10
 
 Resets
 ======
@@ -400,16 +483,16 @@ north to south every 21.6 um for each rail.
    * - Figure
      - Value
    * - total power, workload activity at TT, 941 ps
-     - 183.8 mW
+     - 183.6 mW
    * - current in ``VDD`` and in ``VSS`` (the same)
-     - 263 mA
+     - 262 mA
    * - tiles and SRAMs
      - 159.6 mW, each tile at the 12.94 mW of its own workload run, each
        SRAM at its Liberty view and the 4 mW assumed
    * - the top's own logic
-     - 24.2 mW, of which 8.6 mW in its clock tree
+     - 24.0 mW, of which 8.3 mW in its clock tree
    * - leakage of the top's own logic at TT (the tiles' is in their figure)
-     - 1.22 mW
+     - 1.23 mW
    * - static drop, worst rail
      - 0.97% of the supply in the top (limit 2%), 0.23% in a tile (limit
        1%)
@@ -440,19 +523,19 @@ many cycles as the longest chain holds flip-flops.
      - of which in the tiles
      - Lockup latches
    * - 0
-     - 5,341
+     - 5,359
      - 4,296
      - 9
    * - 1
-     - 5,346
+     - 5,331
      - 4,304
      - 9
    * - 2
-     - 5,352
+     - 5,344
      - 4,304
      - 9
    * - 3
-     - 5,339
+     - 5,345
      - 4,304
      - 9
    * - 4
@@ -460,11 +543,11 @@ many cycles as the longest chain holds flip-flops.
      - 4,304
      - 9
    * - 5
-     - 5,346
+     - 5,348
      - 4,304
      - 9
    * - 6
-     - 5,343
+     - 5,338
      - 4,304
      - 9
    * - 7
@@ -472,42 +555,42 @@ many cycles as the longest chain holds flip-flops.
      - 4,304
      - 9
    * - 8
-     - 5,338
+     - 5,339
      - 4,296
      - 9
    * - 9
-     - 5,344
-     - 4,304
-     - 9
-   * - 10
      - 5,362
      - 4,304
      - 9
-   * - 11
-     - 5,341
+   * - 10
+     - 5,345
      - 4,304
      - 9
-   * - 12
+   * - 11
      - 5,335
      - 4,304
      - 9
+   * - 12
+     - 5,344
+     - 4,304
+     - 9
    * - 13
-     - 5,346
+     - 5,345
      - 4,304
      - 9
    * - 14
-     - 5,350
+     - 5,351
      - 4,304
      - 9
    * - 15
-     - 5,337
+     - 5,332
      - 4,304
      - 9
 
 Chains are stitched by placement and, at the top, again by clock leaf
 once the tree is built, so their order is given only by the netlist
-that is delivered. The order differs from release 1.2's, since release
-1.3 is laid out afresh; chain 10 is the longest with 5,362 flip-flops.
+that is delivered. The order differs from release 1.3's, since release
+1.4 is laid out afresh; chain 9 is the longest with 5,362 flip-flops.
 
 SRAM
 ====

@@ -402,6 +402,7 @@ left so completes, with ``tau_last`` on its 12th word, and one with more
 left stays incomplete.
 ``tau_valid`` is low from the third such edge until the first event after
 the reset leaves.
+
 The slave raises ``AWREADY`` and ``WREADY``, or ``ARREADY``, at an
 ``axi_clk`` edge only if that edge samples ``rst_n`` high, and the
 transfer is taken at the next ``axi_clk`` edge. ``rst_n`` is a timed
@@ -416,7 +417,7 @@ before E, so one transfer can still be taken at E+1. No transfer is
 taken at a later ``axi_clk`` edge until the reset ends. The register
 file performs a transfer one ``clk`` edge after it is taken. It stays
 out of reset until it has performed every transfer taken, the last at
-E+2, and takes its reset values from E+3 to R+2. A transfer taken before
+E+2 at the latest, and takes its reset values from E+3 to R+2. A transfer taken before
 the reset thus completes once with OKAY (unless ``s_axi_aresetn`` clears
 its response first, as below), a read returns the value from before the
 reset, and the reset then returns the register to its reset value. A

@@ -2,6 +2,115 @@
 batanghari-tau: release notes
 =================================
 
+Release 1.4
+===========
+
+Release 1.4 is the hardened block at the commit tagged ``v1.4``. It
+mends the AXI4-Lite port's behaviour at a core reset and lays the top
+out again from that RTL with release 1.3's flow. Its layouts, views and
+figures come from run clean-signoff-10, a ``make signoff`` in a new
+checkout with an empty build folder on commit db9745c (SIGNOFF PASS with
+27 checks in the tile and 29 in the top, every check of the project's
+own passed), followed by ``signoff run --release`` on that build for
+both levels at commit d9741cb (run release-5: SIGNOFF PASS, tile 28 and
+top 30 checks, nothing open, the record's 16 figures equal at each). The
+commits after db9745c change only documents and the sign-off record.
+
+Changes
+-------
+
+- The AXI4-Lite slave raises no ready at an ``axi_clk`` edge that
+  samples ``rst_n`` low. Release 1.3 took a read or write presented
+  around a core reset up to three ``clk`` edges after the first edge that
+  samples ``rst_n`` low and answered it SLVERR. A transfer can now be
+  taken after that edge only at the next ``axi_clk`` edge when the reset
+  edge falls midway between ``axi_clk`` edges, because the ready raised
+  before it cannot be withdrawn within its output budget. The register
+  file stays out of reset until it has performed that transfer, so
+  every response is OKAY and SLVERR is gone (interface specification,
+  Resets; design review B6). The top bench checks this at both phases of
+  ``axi_clk`` and failed on release 1.3's RTL.
+- The top is laid out again: a new netlist, placement, tree, routing,
+  GDS, SPEF and timing models. Its outline, pins, floorplan, clock
+  structure, LEF abstract and SDCs are release 1.3's.
+- The scan chains are stitched anew: 16 chains of 5,331 to 5,362
+  flip-flops (integration notes, Scan). A pattern set made for release
+  1.3 must be written again from this netlist.
+- The integration notes give the largest offset between the ``clk`` and
+  ``axi_clk`` pins that the paths between the clocks allow (51.8 ps late
+  and 18.8 ps early for ``axi_clk``, set by FF), and ``scan_en``'s window
+  in scan shift, which ``make check-views`` now checks at SS and FF.
+- The tile is not touched: its nine files are release 1.3's byte for
+  byte.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top 1.4
+     - Top 1.3
+   * - sign-off (runs clean-signoff-10 and clean-signoff-9)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - setup slack at SS, 941 ps
+     - +84.4 ps
+     - +62.3 ps
+   * - hold slack at FF
+     - +11.7 ps
+     - +11.9 ps
+   * - ``clk`` insertion delay to the port registers, SS, late edge
+       (inputs, outputs)
+     - 685.9 ps, 688.3 ps
+     - 679.0 ps, 688.4 ps
+   * - port registers from their clock's mean (bar 47.1 ps)
+     - 35.7 ps
+     - 26.4 ps
+   * - tiles' ``clk`` pins, SS, late edge, max minus min
+     - 1.7 ps
+     - 3.3 ps
+   * - clock slew at register pins, TT (limit 60 ps)
+     - 23.7 ps
+     - 21.4 ps
+   * - hold buffers in the final netlist (target at most 7,163)
+     - 7,348
+     - 5,737
+   * - cell area
+     - 10,661.8 um²
+     - 10,517.3 um²
+   * - power, workload at TT (clock tree)
+     - 183.6 mW (8.3 mW)
+     - 183.8 mW (8.6 mW)
+   * - static drop, worst rail (limit)
+     - 0.97% (2%)
+     - 0.97% (2%)
+   * - flat timing across the hierarchy, setup and hold
+     - +8.0 ps, +11.0 ps
+     - +8.0 ps, +8.9 ps
+   * - latency (bound), event interval
+     - 80 cycles (84), 24 cycles
+     - 80 cycles (84), 24 cycles
+   * - line and branch coverage; mutants caught, all and control
+     - 99.3% and 97.0%; 96.7% and 95%
+     - 99.3% and 97.0%; 96.7% and 95%
+
+The tile's figures are those of releases 1.1 to 1.3.
+
+Known limitations
+-----------------
+
+The limitations of release 1.3 below still hold. In addition:
+
+- The hold buffers in the top's final netlist exceed the target of
+  releases 1.1 to 1.3 (7,348 against at most 7,163). The run record
+  *Release 1.4 top layout* compares the layout with release 1.3's RTL
+  laid out by the same flow.
+- A transfer presented just before a core reset edge that falls midway
+  between ``axi_clk`` edges is still taken after that edge, and
+  performed, as the interface specification states.
+
 Release 1.3
 ===========
 

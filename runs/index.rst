@@ -694,6 +694,57 @@ cells.
      - 
      - 7,213.7 (synthesis)
      - ``tile-account-1.rst``
+   * - layout-14a
+     - top, release 1.4's RTL, working checkout
+     - development layout to the ECO stage; sign-off's timing alone
+     - +84.4 (sign-off), +70.6 (flow)
+     - 0
+     - +11.7 (FF)
+     - 
+     - 0
+     - 
+     - ``top-layout-14.rst``
+   * - clean-signoff-10
+     - tile, commit db9745c
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
+     - +38.5
+     - 0
+     - +10.9 (FF)
+     - 
+     - 0
+     - 8,292.0
+     - ``top-layout-14.rst``, ``excerpts/tau_tile.signoff-10.txt``
+   * - clean-signoff-10
+     - top, release 1.4, commit db9745c
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS with release
+       1.3's goals
+     - +84.4
+     - 0
+     - +11.7 (FF)
+     - 
+     - 0
+     - 10,661.8
+     - ``top-layout-14.rst``, ``excerpts/batanghari_tau.signoff-8.txt``
+   * - release-5
+     - tile and release 1.4's top, on the build of clean-signoff-10
+     - ``signoff run --release`` at commit d9741cb, SIGNOFF PASS, tile 28 and top 30 checks, nothing open, the record's 16 figures equal at each
+     - +38.5 and +84.4
+     - 0
+     - +10.9 and +11.7 (FF)
+     - 
+     - 
+     - 
+     - ``top-layout-14.rst``, ``excerpts/*.release-5.txt``
+   * - rebuild-13
+     - top, tag ``v1.3``, new checkout, 4 threads
+     - layout to the ECO stage, to count hold buffers
+     - +62.3 (sign-off's extraction)
+     - 
+     - +11.9 (FF)
+     - 
+     - 
+     - 
+     - ``top-layout-14.rst``
 
 The project's own checks were run on the same state: the scan shift
 simulation passes through all 16 chains of the tile (666 cycles) and of
