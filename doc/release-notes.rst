@@ -5,7 +5,7 @@ batanghari-tau: release notes
 Release 1.4
 ===========
 
-Release 1.4 is the hardened block at the commit tagged ``v1.4``. It
+Release 1.4 is the hardened block at commit ae8293a, tagged ``v1.4``. It
 mends the AXI4-Lite port's behaviour at a core reset and lays the top
 out again from that RTL with release 1.3's flow. Its layouts, views and
 figures come from run clean-signoff-10, a ``make signoff`` in a new
@@ -14,7 +14,9 @@ checkout with an empty build folder on commit db9745c (SIGNOFF PASS with
 own passed), followed by ``signoff run --release`` on that build for
 both levels at commit d9741cb (run release-5: SIGNOFF PASS, tile 28 and
 top 30 checks, nothing open, the record's 16 figures equal at each). The
-commits after db9745c change only documents and the sign-off record.
+commits after db9745c change only documents and the sign-off record. CI
+passed on the release commit in 867 s (15 steps), from an empty build
+folder and an empty home folder.
 
 Changes
 -------

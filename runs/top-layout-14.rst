@@ -78,6 +78,9 @@ Runs
        the same tile build, 4 threads, for the hold buffer comparison
      - 5,737 hold buffers, as in release 1.3
 
+CI (``.ci/run``) passed on the release commit ae8293a in a new checkout
+with an empty build folder and an empty home folder: 15 steps in 867 s.
+
 The layout is the same in the development run and in clean-signoff-10:
 ``make report-paths`` gives the same slack, crossing and tile pin figures
 to the tenth of a picosecond.
