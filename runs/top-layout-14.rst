@@ -167,6 +167,19 @@ pin that is not another hold buffer, the chains end at:
      - 1,554
      - 2,175
 
+At FF, where hold binds, the same report (run in a session of its own on
+both layouts after the release) gives the top's standard-cell registers a
+spread of 58.0 ps against 44.2 ps. The groups' mean arrivals are 3 to 6
+ps later (ingress 465.7 against 460.2 ps, feeders 463.6 against 458.2
+ps, merge 464.7 against 462.2 ps, register file 478.4 against 465.6 ps),
+while the tiles' pins come 2.1 ps earlier (364.3 against 366.4 ps). A
+later top register takes hold margin from the paths out of the tiles
+into the merge's capture registers, which gained 187 buffers. The wider
+spread inside the top's own tree fits the rise at the ingress units and
+the register file. The gain at the tiles' lane inputs is not explained
+by the means, since a later launch from the top helps their hold, and
+was not traced further.
+
 No layout change was tried for this release. The figures above come
 from the final netlists (a script that follows each ``hold*`` instance
 to its loads) and the two ``make report-paths`` reports; they locate the
