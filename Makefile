@@ -302,7 +302,7 @@ handoff: gds lef liberty netlist spef sdc
 # writes runs/signoff.csv
 SIGNOFF_FLAGS ?=
 OWN_CHECKS ?= layout-check check-reset-x check-reset-random check-scan check-flat-timing check-claim-loop \
-	check-views wrap-proof check-event-count check-event-count-controls check-bench-exit
+	check-views wrap-proof check-event-count check-event-count-controls check-bench-exit check-hold-buffers
 
 .PHONY: signoff own-checks
 # every level and check runs, whatever failed before it

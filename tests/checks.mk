@@ -160,6 +160,18 @@ check-claim-loop:
 	  --sdc $(CLAIM_SDC) > $(CHECKS_DIR)/claim_loop.log 2>&1 \
 	$(call judge,$(CHECKS_DIR)/claim_loop.log,CLAIM LOOP PASS)
 
+# hold buffers in the top's final netlist, against the target of at most
+# half of the 14,327 that release 1.0 held
+HOLD_BUFFER_LIMIT ?= 7163
+HOLD_BUFFER_NETLIST ?= $(TOP_FINAL).v
+
+.PHONY: check-hold-buffers
+check-hold-buffers:
+	@mkdir -p $(CHECKS_DIR)
+	@$(PYTHON) tests/hold_buffers.py --netlist $(HOLD_BUFFER_NETLIST) --limit $(HOLD_BUFFER_LIMIT) \
+	  > $(CHECKS_DIR)/hold_buffers.log 2>&1 \
+	$(call judge,$(CHECKS_DIR)/hold_buffers.log,HOLD BUFFERS PASS)
+
 # timing models for integration against the routed layouts they came from,
 # each level, corner and source in a session of its own; the top is timed
 # flat, and scan_en also in the shift mode, where it must meet setup and hold
