@@ -133,8 +133,8 @@ $(TOP_DIR)/4_route.odb: flow/batanghari_tau/route.tcl flow/batanghari_tau/report
     $(TILE_VIEWS) FORCE
 	$(call run_stage,flow/batanghari_tau/route.tcl,$(TOP_ENV))
 
-$(TOP_DIR)/5_eco.odb: flow/batanghari_tau/eco.tcl flow/batanghari_tau/report.tcl $(TOP_SETUP) $(TOP_DIR)/4_route.odb \
-    $(TOP_DIR)/4_route.tile_sizes.txt $(TOP_SDC) $(TILE_VIEWS) FORCE
+$(TOP_DIR)/5_eco.odb: flow/batanghari_tau/eco.tcl flow/batanghari_tau/hold_recovery.tcl flow/batanghari_tau/report.tcl $(TOP_SETUP) $(TOP_DIR)/4_route.odb \
+    $(TOP_DIR)/4_route.rcx.spef $(TOP_DIR)/4_route.tile_sizes.txt $(TOP_SDC) $(TILE_VIEWS) FORCE
 	$(call run_stage,flow/batanghari_tau/eco.tcl,$(TOP_ENV))
 
 # sizes of the tiles' clock tree on the routed wires, chosen in OpenROAD on

@@ -4,12 +4,15 @@ source [file join [file dirname [info script]] report.tcl]
 load_stage 4_route $::env(SDC)
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Repair on the wires that the route stage extracted. The constraints are
-# read again once those are in, because the port delays count from the
-# register nearest the mean clock arrival, and that register picked on
-# unextracted wires left the region inputs 5 ps short at sign-off.
+# Repair on the wires that the route stage extracted, with the cut layers'
+# resistance that sign-off's extraction gives them: without it, the clock
+# reached some registers earlier than at sign-off, and paths that this
+# stage left 10 ps of hold slack kept 1 ps there. The constraints are read
+# again once those are in, because the port delays count from the register
+# nearest the mean clock arrival, and that register picked on unextracted
+# wires left the region inputs 5 ps short at sign-off.
 foreach corner [flow_corners] {
-  read_spef -corner $corner [stage_path 4_route.spef]
+  read_spef -corner $corner [stage_path 4_route.rcx.spef]
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -156,6 +159,10 @@ puts "eco: [dict size $refit] hold buffers taken off paths with less than 60 ps 
 
 # sign-off's extraction read the region inputs 9 ps slower than this one
 repair_timing -setup_margin 20 -hold_margin 10
+
+source [file join [file dirname [info script]] hold_recovery.tcl]
+set recovered [hold_recovery 10 2]
+puts "eco: $recovered hold buffers taken off where the hold slack at both corners exceeds the margin"
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells
