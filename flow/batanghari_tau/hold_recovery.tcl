@@ -2,9 +2,9 @@
 #
 # The clock and route stages repair hold on estimated wires, and the repair
 # also pads ends that already meet the hold margin narrowly. On release
-# 1.4's extracted top, 2,185 ends behind hold buffers kept 20 to 70 ps of
-# hold slack at FF against the margin of 10 ps, and its ECO stage's repair
-# put 762 buffers in for 28 ends that missed. Here, after that repair, each
+# 1.4's extracted top, 2,087 of the 2,185 ends behind hold buffers kept 20
+# to 70 ps of hold slack at FF against the margin of 10 ps, and its ECO
+# stage's repair put 762 buffers in for 28 ends that missed. Here, after that repair, each
 # run of hold buffers in series gives up as many buffers, from its load end,
 # as the worst hold path through it leaves room for at every flow corner,
 # less the margin and a guard. Timing is updated after each run, and runs
