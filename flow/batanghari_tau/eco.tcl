@@ -162,7 +162,8 @@ repair_timing -setup_margin 20 -hold_margin 10
 
 source [file join [file dirname [info script]] hold_recovery.tcl]
 set recovered [hold_recovery 10 2]
-puts "eco: $recovered hold buffers taken off where the hold slack at both corners exceeds the margin"
+puts "eco: $recovered hold buffers taken off where the hold slack at both corners exceeds the margin,\
+ $::hold_recovery_crossing left on paths between the clocks"
 detailed_placement
 global_route -end_incremental
 filler_placement $fill_cells

@@ -4,14 +4,15 @@
 # also pads ends that already meet the hold margin narrowly. On release
 # 1.4's extracted top, 2,087 of the 2,185 ends behind hold buffers kept 20
 # to 70 ps of hold slack at FF against the margin of 10 ps, and its ECO
-# stage's repair put 762 buffers in for 28 ends that missed. Here, after that repair, each
-# run of hold buffers in series gives up as many buffers, from its load end,
-# as the worst hold path through it leaves room for at every flow corner,
-# less the margin and a guard. Timing is updated after each run, and runs
-# nearer the loads go first, so a run upstream sees what those behind it
-# took. A net that a removal joins is timed here without the wire that
-# routing will give it; only the stage's extraction and sign-off time it
-# as routed.
+# stage's repair put 762 buffers in for 28 ends that missed. Here, after
+# that repair, each run of hold buffers in series gives up as many buffers,
+# from its load end, as the worst hold path through it leaves room for at
+# every flow corner, less the margin and a guard. Timing is updated after
+# each run, and runs nearer the loads go first, so a run upstream sees what
+# those behind it took. Runs on paths between clk and axi_clk stay as they
+# are. A net that a removal joins is timed here without the wire that
+# routing will give it; only the stage's extraction and sign-off time it as
+# routed.
 #
 # hold_recovery margin guard: returns the number of buffers removed
 
@@ -66,15 +67,33 @@ proc hold_depth {name} {
   return $depth
 }
 
+# 1 if a hold path between two different clocks runs through the pin
+proc crosses_clocks {pin} {
+  foreach from [all_clocks] {
+    foreach to [all_clocks] {
+      if {[get_name $from] eq [get_name $to]} { continue }
+      if {[llength [find_timing_paths -path_delay min -from $from -through $pin -to $to]] > 0} { return 1 }
+    }
+  }
+  return 0
+}
+
 proc hold_recovery {margin guard} {
   set runs [hold_runs]
   # runs nearer the loads first, so that each upstream run sees the slack
   # that the ones behind it left
   set ordered [lsort -integer -decreasing -index 0 [lmap run $runs {list [hold_depth [lindex $run 0]] $run}]]
   set removed 0
+  set ::hold_recovery_crossing 0
   set corners [flow_corners]
   foreach item $ordered {
     set run [lindex $item 1]
+    # Paths between clk and axi_clk keep their buffers: their hold slack
+    # is the offset between the two clock pins that the chip may leave.
+    if {[crosses_clocks [get_pins [lindex $run end]/Y]]} {
+      incr ::hold_recovery_crossing [llength $run]
+      continue
+    }
     # per corner: the worst hold path through the run, and each buffer's
     # delay on it
     set spare {}
