@@ -1,18 +1,18 @@
 name,figure,value
 batanghari_tau,bench_block_latency_cycles,80
 batanghari_tau,bench_event_interval_cycles,24
-batanghari_tau,cell_area_um2,10297.4
+batanghari_tau,cell_area_um2,10331.7
 batanghari_tau,core_area_um2,225362
 batanghari_tau,die_area_um2,228256
 batanghari_tau,excepted_endpoints,0
 batanghari_tau,exceptions,2
-batanghari_tau,hold_slack_ns,0.011816
+batanghari_tau,hold_slack_ns,0.011854
 batanghari_tau,period_ns,0.941
 batanghari_tau,power_mw,183.239
-batanghari_tau,setup_slack_ns,0.093817
+batanghari_tau,setup_slack_ns,0.083599
 batanghari_tau,synth_cells,46080
 batanghari_tau,timed_endpoints,71522
-batanghari_tau,wire_length_um,676550
+batanghari_tau,wire_length_um,676955
 batanghari_tau_eco,bench_block_latency_cycles,80
 batanghari_tau_eco,bench_event_interval_cycles,24
 batanghari_tau_eco,cell_area_um2,10782.9
