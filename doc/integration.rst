@@ -14,8 +14,77 @@ block and what was and was not checked.
 Delivered files
 ===============
 
-The files of release 1.4, as run clean-signoff-10 on commit db9745c wrote
+The files of release 1.5, as run clean-signoff-12 on commit 7cd27ab wrote
 them (``make handoff``, ``build/handoff/MANIFEST``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``batanghari_tau.func.sdc``
+     - 2,041
+     - ``4984e3e6e49f415f01daf06a6f59465d2cb14d8104218e325e2569d631dfdef3``
+   * - ``batanghari_tau.gds``
+     - 235,135,726
+     - ``13001286d9673ee980b445cc591cc70ab7e88ce83bd08a6fc568e797b84ecec9``
+   * - ``batanghari_tau.lef``
+     - 118,321
+     - ``39a11fc5b76fdf6580c891c5c63334e3f79fbff263e0991c3e018141dc30f429``
+   * - ``batanghari_tau.shift.sdc``
+     - 1,640
+     - ``1842697fc12b3e831e2b3e05196c6fcc0923c594596cdc137a6bb8e49342396e``
+   * - ``batanghari_tau.spef``
+     - 91,245,832
+     - ``8f8870d31ab60a2ba0da25990cf8c4410795b9e7dac137f50fe0d2b2192b6ce5``
+   * - ``batanghari_tau.v``
+     - 13,460,088
+     - ``95c1a08964ee292f31b659c03bb02f7baf2ef40e5628213d5ca9b524fb73e991``
+   * - ``batanghari_tau_ff.lib``
+     - 1,483,046
+     - ``308258384a9da41736614d851c12615107d87265223ff7298034cc2417a82366``
+   * - ``batanghari_tau_ss.lib``
+     - 1,491,439
+     - ``78a5d072fa22753a3a6a54c31c766546b43ff5cf63d9b5a42366b0ed988f81f2``
+   * - ``batanghari_tau_tt.lib``
+     - 1,484,072
+     - ``8fb611fe2a16e6dae03c491a2472f87d6a512bcca2039db24d1d741d89a4c860``
+   * - ``tau_tile.func.sdc``
+     - 1,449
+     - ``697f0d042de03405b5ec3838537302a42a91cbc69d3f92fab61b978c178c48cf``
+   * - ``tau_tile.gds``
+     - 88,547,926
+     - ``16da46ac9fcc8d3b9b577cefbea78264615b270104b0547a7c29176523c327e2``
+   * - ``tau_tile.lef``
+     - 37,055
+     - ``eab93645082cc7b9b03b3d50e970309d37e970e9dd71d257188bcd59d3bbd04c``
+   * - ``tau_tile.shift.sdc``
+     - 784
+     - ``d4b9360b9572d98244775d554b07c0d603e85a58ebb5e482b9fbd5f6264d68df``
+   * - ``tau_tile.spef``
+     - 62,355,407
+     - ``79fcb6482ee3b045803e892ef6d648f344442a8d5c29eb83c8844a87bf587359``
+   * - ``tau_tile.v``
+     - 13,629,150
+     - ``53466a6309a6340ccf558dcfe8fe84ba11373fe1881b6c0f8f6166e6b93783b4``
+   * - ``tau_tile_ff.lib``
+     - 617,793
+     - ``ad4bb50e2156cb90ff9586562f4c2784713bba676cbce56dd3dc31dce0aebae4``
+   * - ``tau_tile_ss.lib``
+     - 599,187
+     - ``70130ee184d1567901279ad4d85b46294584033031db221b1121f561bf6a1c31``
+   * - ``tau_tile_tt.lib``
+     - 610,714
+     - ``040a17594a436fb6688916e71a77e28142d6abf28d08211a8c9f9fa1afe2e21f``
+
+The nine ``tau_tile`` files are those of releases 1.1 to 1.4, byte for
+byte: the tile is not touched. The top's SDCs and LEF abstract are those
+of releases 1.3 and 1.4, byte for byte. The top's GDS, netlist, SPEF and
+timing models are new, since its ECO stage changed.
+
+The top's files of release 1.4, as run clean-signoff-10 on commit db9745c
+wrote them (its tile files are those above):
 
 .. list-table::
    :header-rows: 1
@@ -50,75 +119,6 @@ them (``make handoff``, ``build/handoff/MANIFEST``):
    * - ``batanghari_tau_tt.lib``
      - 1,463,091
      - ``a2940cc2f73f4ee46bfb7e46d8dcccfb7bbabf6dec4fb1f37f012645b295f400``
-   * - ``tau_tile.func.sdc``
-     - 1,449
-     - ``697f0d042de03405b5ec3838537302a42a91cbc69d3f92fab61b978c178c48cf``
-   * - ``tau_tile.gds``
-     - 88,547,926
-     - ``16da46ac9fcc8d3b9b577cefbea78264615b270104b0547a7c29176523c327e2``
-   * - ``tau_tile.lef``
-     - 37,055
-     - ``eab93645082cc7b9b03b3d50e970309d37e970e9dd71d257188bcd59d3bbd04c``
-   * - ``tau_tile.shift.sdc``
-     - 784
-     - ``d4b9360b9572d98244775d554b07c0d603e85a58ebb5e482b9fbd5f6264d68df``
-   * - ``tau_tile.spef``
-     - 62,355,407
-     - ``79fcb6482ee3b045803e892ef6d648f344442a8d5c29eb83c8844a87bf587359``
-   * - ``tau_tile.v``
-     - 13,629,150
-     - ``53466a6309a6340ccf558dcfe8fe84ba11373fe1881b6c0f8f6166e6b93783b4``
-   * - ``tau_tile_ff.lib``
-     - 617,793
-     - ``ad4bb50e2156cb90ff9586562f4c2784713bba676cbce56dd3dc31dce0aebae4``
-   * - ``tau_tile_ss.lib``
-     - 599,187
-     - ``70130ee184d1567901279ad4d85b46294584033031db221b1121f561bf6a1c31``
-   * - ``tau_tile_tt.lib``
-     - 610,714
-     - ``040a17594a436fb6688916e71a77e28142d6abf28d08211a8c9f9fa1afe2e21f``
-
-The nine ``tau_tile`` files are those of releases 1.1 to 1.3, byte for
-byte: the tile is not touched. The top's SDCs and LEF abstract are
-release 1.3's, byte for byte. The top's GDS, netlist, SPEF and timing
-models are new, since its RTL changed.
-
-The top's files of release 1.3, as run clean-signoff-9 on commit 0954109
-wrote them (its tile files are those above):
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Bytes
-     - SHA-256
-   * - ``batanghari_tau.func.sdc``
-     - 2,041
-     - ``4984e3e6e49f415f01daf06a6f59465d2cb14d8104218e325e2569d631dfdef3``
-   * - ``batanghari_tau.gds``
-     - 236,199,906
-     - ``e3d40d8ae430ea0d6441186023aea5e9064d7533454eab9080b0e83a42ccf5e6``
-   * - ``batanghari_tau.lef``
-     - 118,321
-     - ``39a11fc5b76fdf6580c891c5c63334e3f79fbff263e0991c3e018141dc30f429``
-   * - ``batanghari_tau.shift.sdc``
-     - 1,640
-     - ``1842697fc12b3e831e2b3e05196c6fcc0923c594596cdc137a6bb8e49342396e``
-   * - ``batanghari_tau.spef``
-     - 91,225,706
-     - ``5353c763148daa3746b05ebf07c04f39c452d7800bf096abbf64fbcd2386be51``
-   * - ``batanghari_tau.v``
-     - 13,619,647
-     - ``ce3712dd0f814e140826a923f07e545ef433f6edf8f39fae1bd82ecc7395fa9e``
-   * - ``batanghari_tau_ff.lib``
-     - 1,484,304
-     - ``79cb42b5dcd70f294f9f6a3039318a22d6f237bdfcb31e930ea2497c1fdb4cc9``
-   * - ``batanghari_tau_ss.lib``
-     - 1,487,757
-     - ``077ff849a5c4a90a0112c39211fb11cfd2fb1e306d7f123fca7fcda0f441d56d``
-   * - ``batanghari_tau_tt.lib``
-     - 1,478,730
-     - ``0b06ee52444dafc41694c2c4482ac29cacc020e9ad3de0706d26e89e79b1a838``
 
 Each timing model is written with only its own corner loaded, from the
 functional constraints with ``scan_en`` left free and without input
@@ -127,8 +127,8 @@ extraction corner, so one SPEF serves every corner. The models were
 checked against the timer on the routed layout with its SPEF (``make
 check-views``): every input's setup and hold and every output's
 clock-to-output, at SS, TT and FF, agree within 4.0 ps for every
-port group (``make check-views`` on release 1.4's top, run
-clean-signoff-10; 4.0 ps in release 1.3's run clean-signoff-9).
+port group (``make check-views`` on release 1.5's top, run
+clean-signoff-12; 4.0 ps in release 1.4's run clean-signoff-10).
 
 The clock-to-output tables of the models carry no timing derate, while
 their setup and hold tables do. A chip timer that applies the block's
@@ -146,7 +146,7 @@ if it misses setup or hold at SS or FF with the shift constraints'
 input delays (1,000 ps late, 0 ps early, from the mean clock arrival).
 The window that ``scan_en`` needs at the block's pin around a clock edge
 (setup plus hold, with the clock uncertainty), from run
-clean-signoff-10:
+clean-signoff-12:
 
 .. list-table::
    :header-rows: 1
@@ -161,36 +161,36 @@ clean-signoff-10:
      - Hold slack (ps)
    * - SS
      - ``clk``
-     - 1,029.7
-     - 470.5
-     - 1,500.2
-     - 2,499.8
-     - 1,277.3
-     - 142.9
+     - 1,065.5
+     - 431.3
+     - 1,496.9
+     - 2,503.1
+     - 1,241.5
+     - 182.1
    * - SS
      - ``axi_clk``
-     - 426.5
-     - 348.9
-     - 775.4
-     - 3,224.6
-     - 1,880.5
-     - 264.6
+     - 471.2
+     - 311.5
+     - 782.8
+     - 3,217.2
+     - 1,835.8
+     - 301.9
    * - FF
      - ``clk``
-     - 541.9
-     - 365.2
-     - 907.1
+     - 558.0
+     - 349.1
+     - 907.0
      - 3,092.9
-     - 1,980.9
-     - 57.6
+     - 1,965.2
+     - 74.1
    * - FF
      - ``axi_clk``
-     - 122.0
-     - 303.9
-     - 426.0
-     - 3,574.0
-     - 2,400.8
-     - 118.9
+     - 138.0
+     - 284.8
+     - 422.8
+     - 3,577.2
+     - 2,385.2
+     - 138.4
 
 Clocks
 ======
@@ -203,8 +203,8 @@ between them. Inside the block, ``clk`` runs unloaded from a buffer at
 its pin to the middle of the strip and is balanced from there to every
 column, so the insertion delay seen at the pin is the same for every
 region. The eight tiles' ``clk`` pins have a tree of their own from the
-trunk's end and arrive within 1.7 ps of each other at SS, late edge
-(``make report-paths``, run clean-signoff-10). ``axi_clk`` runs beside
+trunk's end and arrive within 1.8 ps of each other at SS, late edge
+(``make report-paths``, run clean-signoff-12). ``axi_clk`` runs beside
 the trunk out and back in buffers of its own and is trimmed to ``clk`` at
 the register block, within 9 ps at SS and FF on the flow's extraction.
 Both levels' clock trees are SLVT.
@@ -217,7 +217,7 @@ see these paths, and the chip's clock divider and tree must keep the
 offset within the following bounds. They are the worst setup and hold
 slack of the paths each way, on sign-off's extraction with both clocks
 at their pins at zero offset (``make report-paths``, run
-clean-signoff-10). A later ``axi_clk`` adds to the setup of paths into
+clean-signoff-12). A later ``axi_clk`` adds to the setup of paths into
 ``axi_clk`` and takes from their hold, and the other way round for paths
 into ``clk``.
 
@@ -230,26 +230,26 @@ into ``clk``.
      - ``axi_clk`` may be later than ``clk`` by (ps)
      - ``axi_clk`` may be earlier than ``clk`` by (ps)
    * - SS
-     - +84.4, +135.8
-     - +142.1, +50.0
-     - 135.8
-     - 50.0
+     - +83.6, +120.8
+     - +87.1, +71.1
+     - 87.1
+     - 71.1
    * - FF
-     - +296.8, +51.8
-     - +284.5, +18.8
-     - 51.8
-     - 18.8
+     - +296.5, +52.1
+     - +257.3, +26.6
+     - 52.1
+     - 26.6
 
 Over both corners, the ``axi_clk`` pin's rising edge must therefore come
-at most 51.8 ps after and at most 18.8 ps before that of ``clk``. Beyond
+at most 52.1 ps after and at most 26.6 ps before that of ``clk``. Beyond
 that, the block can drop a write that it answers OKAY or return the
 previous read's data.
 
 The insertion delay from each clock pin to the port registers (the first
 register behind an input, the last ahead of an output), as the timer
-gives it on release 1.4's routed layout with the flow's extraction, one
+gives it on release 1.5's routed layout with the flow's extraction, one
 corner at a time, on the late edge (``make check-views``, run
-clean-signoff-10):
+clean-signoff-12):
 
 .. list-table::
    :header-rows: 1
@@ -268,38 +268,38 @@ clean-signoff-10):
      - 69
      - 702.0
      - 690.3
-     - 707.1
+     - 707.0
      - 16.8
    * - SS
      - ``axi_clk``
      - outputs
      - 21
-     - 704.6
+     - 704.5
      - 703.2
-     - 707.1
+     - 707.0
      - 3.9
    * - SS
      - ``clk``
      - inputs
      - 321
      - 685.9
-     - 667.7
-     - 702.3
+     - 667.6
+     - 702.2
      - 34.6
    * - SS
      - ``clk``
      - outputs
      - 74
-     - 688.3
-     - 675.5
-     - 714.7
-     - 39.2
+     - 688.2
+     - 675.4
+     - 714.5
+     - 39.1
    * - TT
      - ``axi_clk``
      - inputs
      - 69
-     - 556.2
-     - 548.9
+     - 556.1
+     - 548.8
      - 558.9
      - 10.1
    * - TT
@@ -314,24 +314,24 @@ clean-signoff-10):
      - ``clk``
      - inputs
      - 321
-     - 546.6
-     - 529.6
-     - 558.4
-     - 28.8
+     - 546.5
+     - 529.5
+     - 558.2
+     - 28.7
    * - TT
      - ``clk``
      - outputs
      - 74
      - 548.5
      - 538.2
-     - 576.0
-     - 37.8
+     - 575.9
+     - 37.7
    * - FF
      - ``axi_clk``
      - inputs
      - 69
-     - 475.8
-     - 470.0
+     - 475.7
+     - 469.9
      - 478.3
      - 8.3
    * - FF
@@ -347,26 +347,26 @@ clean-signoff-10):
      - inputs
      - 321
      - 469.3
-     - 452.9
-     - 482.1
-     - 29.3
+     - 452.8
+     - 482.0
+     - 29.2
    * - FF
      - ``clk``
      - outputs
      - 74
      - 471.2
      - 462.0
-     - 500.2
-     - 38.2
+     - 500.1
+     - 38.1
 
-Release 1.3 gave 679.0 ps (``clk`` inputs) and 688.4 ps (``clk``
-outputs) at SS in run clean-signoff-9, and release 1.2 759.8 ps and
+Release 1.4 gave 685.9 ps (``clk`` inputs) and 688.3 ps (``clk``
+outputs) at SS in run clean-signoff-10, and release 1.2 759.8 ps and
 761.9 ps in run clean-signoff-7.
 
 Sign-off's own extraction reads the clock paths a few per cent slower.
 Its mean arrival at the ``clk`` registers, midway between the edges, is
-672.4, 539.9 and 467.0 ps at SS, TT and FF in release 1.4 (run
-clean-signoff-10; 664.6, 534.2 and 462.3 ps in release 1.3). Release 1.0
+672.6, 540.1 and 467.2 ps at SS, TT and FF in release 1.5 (run
+clean-signoff-12; 672.4, 539.9 and 467.0 ps in release 1.4). Release 1.0
 gave 1,046.8 ps at SS on the flow's extraction, so a chip tree balanced
 for release 1.0 must be balanced again. The models' clock-to-output
 includes this delay, and the chip's tree must balance the regionizer's
@@ -435,19 +435,19 @@ Measured at the ports
    * - tile latency, first candidate in to last tau out
      - 60 cycles
      - 57 cycles
-     - tile bench ``+test=latency``, clean-signoff-10
+     - tile bench ``+test=latency``, clean-signoff-12
    * - block latency, last region word in to last tau out
      - 84 cycles
      - 80 cycles
-     - top bench ``+test=latency``, clean-signoff-10
+     - top bench ``+test=latency``, clean-signoff-12
    * - sustained event interval
      - 24 cycles
      - 24 cycles
-     - ``+test=workload`` at both levels, clean-signoff-10
+     - ``+test=workload`` at both levels, clean-signoff-12
    * - claim arbiter loop, routed slack at SS with no timing exception
      - not negative
      - +139.3 ps, ``claimed[6]`` to ``claimed[12]`` of ``u_classifier.u_claim_arbiter``, 11 levels of logic
-     - ``make check-claim-loop``, clean-signoff-10
+     - ``make check-claim-loop``, clean-signoff-12
 
 Resets
 ======

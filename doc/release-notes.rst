@@ -2,6 +2,107 @@
 batanghari-tau: release notes
 =================================
 
+Release 1.5
+===========
+
+Release 1.5 is the hardened block at the commit tagged ``v1.5``. It
+keeps release 1.4's function, RTL, constraints and tile, and lays the
+top's ECO stage out again so that the top's final netlist holds 3,271
+hold buffers, under the target of at most 7,163 that release 1.4 missed.
+Its layouts, views and figures come from run clean-signoff-12, a ``make
+signoff`` in a new checkout with an empty build folder on commit 7cd27ab
+(SIGNOFF PASS with 27 checks in the tile and 29 in the top, every check of
+the project's own passed), followed by ``signoff run --release`` on that build for
+both levels at commit 24253ba (run release-6: SIGNOFF PASS, tile 28 and top 30 checks, nothing open, the record's 16 figures equal at each). The commits
+after 7cd27ab change only documents and the sign-off record.
+
+Changes
+-------
+
+- The top's ECO stage takes off, after its hold repair, every hold
+  buffer that the worst hold path through it does not need at SS and FF,
+  and keeps those on paths between ``clk`` and ``axi_clk``. It now reads
+  the route stage's extraction with the cut layers' resistance, as
+  sign-off extracts. Hold buffers: 7,348 to 3,271 (run record *Release
+  1.5 top hold buffers*).
+- ``make check-hold-buffers`` fails when the top's final netlist holds
+  more than 7,163 hold buffers; it fails on release 1.4's netlist.
+- The top's GDS, netlist, SPEF and timing models are new; its outline,
+  pins, LEF abstract, SDCs and layout up to the ECO stage (floorplan,
+  placement, clock tree and routing) are release 1.4's. The scan chains are release 1.4's (16 chains of 5,331
+  to 5,362 flip-flops).
+- The tile is not touched: its nine files are release 1.4's byte for
+  byte.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top 1.5
+     - Top 1.4
+   * - sign-off (runs clean-signoff-12 and clean-signoff-10)
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks
+   * - setup slack at SS, 941 ps
+     - +83.6 ps
+     - +84.4 ps
+   * - hold slack at FF
+     - +11.9 ps
+     - +11.7 ps
+   * - hold buffers in the final netlist (target at most 7,163)
+     - 3,271
+     - 7,348
+   * - ``clk`` insertion delay to the port registers, SS, late edge
+       (inputs, outputs)
+     - 685.9 ps, 688.2 ps
+     - 685.9 ps, 688.3 ps
+   * - port registers from their clock's mean (bar 47.1 ps)
+     - 35.5 ps
+     - 35.7 ps
+   * - tiles' ``clk`` pins, SS, late edge, max minus min
+     - 1.8 ps
+     - 1.7 ps
+   * - ``axi_clk`` pin against ``clk``, over SS and FF
+     - at most 52.1 ps late, 26.6 ps early
+     - at most 51.8 ps late, 18.8 ps early
+   * - clock slew at register pins, TT (limit 60 ps)
+     - 22.9 ps
+     - 23.7 ps
+   * - cell area
+     - 10,331.7 um²
+     - 10,661.8 um²
+   * - power, workload at TT (clock tree)
+     - 183.2 mW (8.3 mW)
+     - 183.6 mW (8.3 mW)
+   * - static drop, worst rail (limit)
+     - 0.97% (2%)
+     - 0.97% (2%)
+   * - flat timing across the hierarchy, setup and hold
+     - +8.0 ps, +7.0 ps
+     - +8.0 ps, +11.0 ps
+   * - ``scan_en`` in shift at SS: window, spare of 4,000 ps
+     - 1,496.9 ps, 2,503.1 ps
+     - 1,500.2 ps, 2,499.8 ps
+   * - latency (bound), event interval
+     - 80 cycles (84), 24 cycles
+     - 80 cycles (84), 24 cycles
+   * - line and branch coverage; mutants caught, all and control
+     - 99.3% and 97.0%; 96.7% and 95%
+     - 99.3% and 97.0%; 96.7% and 95%
+
+The tile's figures are those of releases 1.1 to 1.4.
+
+Known limitations
+-----------------
+
+The limitations of release 1.4 below still hold, except that the hold
+buffers now meet their target. In addition, the ECO stage's removal of
+hold buffers times a net that it joins without its routed wire; the
+stage's extraction and sign-off time the result as routed.
+
 Release 1.4
 ===========
 

@@ -817,6 +817,12 @@ scan outputs into the lockup latches, hold buffers placed at the clock
 and route stages on estimated wires came to six to eight a path; the
 ECO stage takes the hold buffers off every path with less than 60 ps of
 setup at SS and lets the repair put back what the extracted wires need.
+After that repair it takes off every hold buffer that the worst hold
+path through it does not need at SS and FF, less a 10 ps margin and a
+2 ps guard, on the route stage's extraction with the kit's via
+resistances; buffers on paths between ``clk`` and ``axi_clk`` stay,
+since their hold slack sets the offset that the chip may leave between
+the two clock pins.
 
 Insertion delay floor
 ---------------------

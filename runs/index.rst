@@ -745,6 +745,49 @@ cells.
      - 
      - 
      - ``top-layout-14.rst``
+   * - development
+     - top, release 1.4's RTL, ECO stage with the removal of surplus hold
+       buffers, commits ebd13b3 and 7cd27ab
+     - ECO stage; sign-off's timing alone
+     - +93.8 and +83.6 (sign-off)
+     - 0
+     - +11.8 and +11.9 (FF)
+     - 
+     - 
+     - 
+     - ``top-layout-15.rst``
+   * - clean-signoff-11
+     - tile and top, commit ebd13b3
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS at both
+       levels; its release run stopped (pin offset between the clocks)
+     - +38.5 and +93.8
+     - 0
+     - +10.9 and +11.8 (FF)
+     - 
+     - 0
+     - 8,292.0 and 10,297.4
+     - ``top-layout-15.rst``, ``excerpts/*.signoff-11.txt``
+   * - clean-signoff-12
+     - tile and top, release 1.5, commit 7cd27ab
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS at both
+       levels, every own check passed
+     - +38.5 and +83.6
+     - 0
+     - +10.9 and +11.9 (FF)
+     - 
+     - 0
+     - 8,292.0 and 10,331.7
+     - ``top-layout-15.rst``, ``excerpts/*.signoff-12.txt``
+   * - release-6
+     - tile and release 1.5's top, on the build of clean-signoff-12
+     - ``signoff run --release`` at commit 24253ba, SIGNOFF PASS, tile 28 and top 30 checks, nothing open, the record's 16 figures equal at each
+     - +38.5 and +83.6
+     - 0
+     - +10.9 and +11.9 (FF)
+     - 
+     - 
+     - 
+     - ``top-layout-15.rst``, ``excerpts/*.release-6.txt``
 
 The project's own checks were run on the same state: the scan shift
 simulation passes through all 16 chains of the tile (666 cycles) and of
