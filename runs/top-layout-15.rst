@@ -205,6 +205,9 @@ Runs
        24253ba
      - SIGNOFF PASS, tile 28 and top 30 checks, nothing open, the record's 16 figures equal at each
 
+CI (``.ci/run``) passed on the release commit b6ba640 in a new checkout
+with an empty build folder and an empty home folder: 15 steps in 930 s.
+
 The development layouts were made in the working checkout from release
 1.4's routed top (the stages before the ECO stage are unchanged), at 8
 threads; clean-signoff-12 gives the same layout as the last of them
